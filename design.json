@@ -70,7 +70,8 @@
       "+test=reset_both +seed=7",
       "+test=registers",
       "+test=mode_change +seed=8",
-      "+test=misrouted +seed=9"
+      "+test=misrouted +seed=9",
+      "+test=flush_queue +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

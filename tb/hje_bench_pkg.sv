@@ -1498,6 +1498,122 @@ package hje_bench_pkg;
       end
     endtask
 
+    //--------------------------------------------------------------------------------------------
+    // flush_queue: a second FLUSH and a MODE write queue behind a flush that waits on out_ready
+
+    // Polls STATUS until busy falls. While busy the old mode must stay active, because a flush
+    // never changes the mode and a switch changes it only as it ends.
+    task poll_until_idle(string what, int old_mode, output logic [31:0] status, output int polls);
+      polls = 0;
+      while (1) begin
+        reg_read_at(ADDR_STATUS, status);
+        polls++;
+        if (!status[2]) break;
+        if (int'(status[1:0]) != old_mode) begin
+          model.fail($sformatf("%s: STATUS %h shows mode %0d while busy, expected %0d until the switch ends",
+                               what, status, status[1:0], old_mode));
+        end
+        if (polls > 400) begin
+          model.fail($sformatf("%s: STATUS.busy still high (STATUS %h)", what, status));
+          return;
+        end
+      end
+      if (model.mark_active && model.marks_pending()) begin
+        model.fail($sformatf("%s: busy fell before the lines of the earlier tuples had left", what));
+      end
+    endtask
+
+    task test_flush_queue();
+      int base;
+      int old_mode;
+      int new_mode;
+      int delay;
+      int polls;
+      bit second_flush;
+      string what;
+      logic [31:0] status;
+
+      power_up();
+      base = 'h1B;
+      write_partition(base, 0);
+      set_mode(MODE_BUILD);
+      for (int i = 0; i < 64; i++) keys_a.push_back(model.draw_key(0, base, -1));
+      foreach (keys_a[i]) model.stage.push_back(model.build_tuple(keys_a[i]));
+      model.stage_send(FULL_BEATS);
+      drain("flush queue build");
+      set_mode(MODE_PARTITION);
+
+      // Rounds alternate partition and probe. The release of out_ready moves across one STATUS
+      // poll in steps of three cycles, so that some poll falls between the end of the queued
+      // flush and the end of the switch, which is only a few cycles long. The last four rounds
+      // queue the MODE write alone.
+      for (int round = 0; round < 20; round++) begin
+        old_mode = model.mode;
+        new_mode = (old_mode == MODE_PARTITION) ? MODE_PROBE : MODE_PARTITION;
+        second_flush = round < 16;
+        delay = 3 * (round / 2 % 8);
+        what = $sformatf("round %0d, mode %0d to %0d, release after %0d cycles", round, old_mode,
+                         new_mode, delay);
+
+        // Lines to hold the first flush at the east port
+        out_policy = READY_LOW;
+        west_gap_percent = 0;
+        if (old_mode == MODE_PARTITION) begin
+          for (int i = 0; i < 40; i++) model.stage.push_back(model.spill_tuple(model.rand32()));
+        end else begin
+          model.stage_probes(keys_a, 12);
+        end
+        model.stage_send(RANDOM_MASKS);
+        wait_west_idle();
+        core_cycles(40);
+
+        // FLUSH, then a second FLUSH and a MODE write while the first one still waits
+        flush_in_flight = 1;
+        mode_write_in_flight = 1;
+        reg_write_at(ADDR_CONTROL, 32'h1);
+        model.flush();
+        model.mark_boundary();
+        if (second_flush) begin
+          reg_write_at(ADDR_CONTROL, 32'h1);
+          model.flush();
+        end
+        reg_write_at(ADDR_MODE, 32'(new_mode));
+        model.switch_mode(new_mode);
+        if (!pins.out_valid) begin
+          model.fail($sformatf("%s: the first flush ended while out_ready was low", what));
+        end
+
+        fork
+          poll_until_idle(what, old_mode, status, polls);
+          begin
+            wait (pins.reg_req == 1'b1);
+            core_cycles(delay);
+            out_policy = READY_HIGH;
+          end
+        join
+        flush_in_flight = 0;
+        mode_write_in_flight = 0;
+
+        if (status !== model.status(0)) begin
+          model.fail($sformatf("%s: STATUS %h at the end, expected %h", what, status, model.status(0)));
+        end
+        if (model.outstanding_pairs > 0 || model.outstanding_spills > 0) begin
+          model.fail($sformatf("%s: busy low with %0d pairs and %0d spill lines still missing", what,
+                               model.outstanding_pairs, model.outstanding_spills));
+          model.report_missing();
+        end
+        $display("hje_tb: %s, %0d STATUS polls", what, polls);
+      end
+
+      // The table survived every switch, and the counters agree
+      set_mode(MODE_PROBE);
+      model.stage_probes(keys_a, 40);
+      out_policy = READY_RANDOM;
+      out_percent = 70;
+      model.stage_send(RANDOM_MASKS);
+      drain("probe after the queued flushes");
+    endtask
+
     // Every bench variable is set here, since gate-level runs start them random
     function new(virtual hje_tb_if bench_pins);
       pins = bench_pins;
@@ -1586,6 +1702,7 @@ package hje_bench_pkg;
         "registers": test_registers();
         "mode_change": test_mode_change();
         "misrouted": test_misrouted();
+        "flush_queue": test_flush_queue();
         default: model.fail($sformatf("unknown test %s", test_name));
       endcase
       model.finish();
