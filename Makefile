@@ -33,7 +33,9 @@ OPENROAD := openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit
 settings_of = $(foreach name,$(sort $(filter $(1),$(SETTINGS))),$(name)=$($(name)))
 key = $(shell { cat $(1); echo '$(call settings_of,$(2))'; echo '$(3)'; } | sha1sum | cut -c1-16)
 
-SYNTH_KEY := $(call key,design.json $(RTL_FILES) flow/synth.tcl,DESIGN_TOP PLATFORM_DIR FLOW_THREADS LIB_% TECH_LEF MACROS SYNTH_%,)
+# Synthesis reads only the RTL list from design.json, so a change to the bench's runs there
+# rebuilds nothing
+SYNTH_KEY := $(call key,$(RTL_FILES) flow/synth.tcl,DESIGN_TOP PLATFORM_DIR FLOW_THREADS LIB_% TECH_LEF MACROS SYNTH_%,$(RTL_FILES))
 FLOOR_KEY := $(call key,flow/load.tcl flow/floorplan.tcl,FLOOR_% ROUTING_%,$(SYNTH_KEY))
 PDN_KEY := $(call key,flow/load.tcl flow/pdn.tcl,PDN_%,$(FLOOR_KEY))
 SCAN_KEY := $(call key,flow/load.tcl flow/scan_replace.tcl,SCAN_%,$(PDN_KEY))
@@ -48,7 +50,7 @@ SCAN_DONE := $(STAMPS)/scan.$(SCAN_KEY)
 GLOBAL_DONE := $(STAMPS)/place_global.$(GLOBAL_KEY)
 PLACE_DONE := $(STAMPS)/place.$(PLACE_KEY)
 
-.PHONY: synth floorplan pdn scan place-global place power-sources drop ci-flow check-floorplan clean run
+.PHONY: synth floorplan pdn scan place-global place power-sources drop ci-flow check-floorplan signoff clean run print-keys
 
 synth: $(SYNTH_DONE)
 floorplan: $(FLOOR_DONE)
@@ -134,3 +136,22 @@ run:
 include flow/backend.mk
 include scripts/own.mk
 include ci.mk
+
+# The whole sign-off of the routed layout, then our own checks on it. Every part runs even when
+# an earlier one fails, and the target fails if any did. SIGNOFF OPEN, with every miss listed in
+# signoff/pending, exits 0.
+SIGNOFF_JOBS ?= 8
+
+# After the includes, since the prerequisite is named in flow/backend.mk
+signoff: $(VIEWS_DONE)
+	@mkdir -p $(BUILD)/logs
+	@failed=""; \
+	signoff run signoff/hje.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/logs/signoff.log || failed="signoff"; \
+	$(MAKE) own-checks || failed="$$failed own"; \
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
+	  || failed="$$failed floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every part ran and none failed"
+
+print-keys:
+	@echo synth $(SYNTH_KEY) floorplan $(FLOOR_KEY) pdn $(PDN_KEY) scan $(SCAN_KEY) place_global $(GLOBAL_KEY) place $(PLACE_KEY) cts $(CTS_KEY) route_global $(GRT_KEY) route $(ROUTE_KEY) finish $(FINISH_KEY) eco $(ECO_KEY) views $(VIEWS_KEY)

@@ -5,6 +5,10 @@ CTS_BUFFERS = BUFx12_ASAP7_75t_L
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_L
 CTS_CLUSTER_SIZE = 20
 CTS_CLUSTER_DIAMETER = 40
+CTS_BUFFER_DISTANCE = 60
+CTS_WIRE_LENGTH = 100
+CTS_SLOW_SLEW_PS = 55
+CTS_UPSIZE = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CTS_WIRE_LAYER = M5
 CTS_GATE_SINKS = 128
 CTS_GATE_MASTER = ICGx1_ASAP7_75t_L
@@ -20,11 +24,13 @@ GRT_REPAIR = 1
 GRT_SETUP_MARGIN = 5
 GRT_HOLD_MARGIN = 10
 
-# Detailed route
+# Detailed route, with more threads than the other stages: it runs alone and is the longest
+DRT_THREADS = 10
 DRT_END_ITERATION = 64
 
-# Finish: plain fill only, since decap cells added after routing can break spacing to wires
-FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Finish: plain fill of each threshold flavour, since decap cells added after routing can break
+# spacing to wires
+FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
 # ECO on the finished database
 ECO_SPEF_DIR = build/signoff/hje/parasitics
@@ -34,3 +40,4 @@ ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 
 # Hand-off views, one Liberty model for each corner
 VIEWS_CORNERS = SS TT FF
+VIEWS_CLOCK_SLEW_PS = 60

@@ -20,11 +20,11 @@ GDS_FILES := $(foreach vt,$(LIB_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubs
 KLAYOUT ?= klayout
 
 CTS_KEY := $(call key,flow/cts.tcl constraints/func.sdc constraints/ports.sdc,CTS_% LIB_% MACROS PLACE_DONT_USE FLOOR_HALO,$(PLACE_KEY))
-GRT_KEY := $(call key,flow/route_global.tcl,GRT_% CTS_WIRE_LAYER ROUTING_%,$(CTS_KEY))
-ROUTE_KEY := $(call key,flow/load.tcl flow/route_detail.tcl,DRT_%,$(GRT_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,FINISH_%,$(ROUTE_KEY))
-ECO_KEY := $(call key,flow/eco.tcl,ECO_%,$(FINISH_KEY))
-VIEWS_KEY := $(call key,flow/load.tcl flow/views.tcl,VIEWS_%,$(ECO_KEY))
+GRT_KEY := $(call key,flow/route_global.tcl flow/congestion_image.py,GRT_% CTS_WIRE_LAYER ROUTING_% PLACE_DONT_USE,$(CTS_KEY))
+ROUTE_KEY := $(call key,flow/load.tcl flow/route_detail.tcl,DRT_% ROUTING_% GRT_CLOCK_LAYERS,$(GRT_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl,FINISH_% FLOOR_TAPCELL,$(ROUTE_KEY))
+ECO_KEY := $(call key,flow/eco.tcl,ECO_% DRT_% FINISH_% FLOOR_TAPCELL PLACE_DONT_USE CTS_WIRE_LAYER,$(FINISH_KEY))
+VIEWS_KEY := $(call key,flow/load.tcl flow/views.tcl flow/backend_summary.py,VIEWS_% LIB_%,$(ECO_KEY))
 
 CTS_DONE := $(STAMPS)/cts.$(CTS_KEY)
 GRT_DONE := $(STAMPS)/route_global.$(GRT_KEY)
@@ -44,7 +44,7 @@ views: $(VIEWS_DONE)
 layout: $(VIEWS_DONE)
 
 # Pictures are drawn without a display
-$(GRT_DONE) $(FINISH_DONE) $(ECO_DONE): export QT_QPA_PLATFORM = offscreen
+$(FINISH_DONE) $(ECO_DONE): export QT_QPA_PLATFORM = offscreen
 
 $(CTS_DONE): $(PLACE_DONE) | $(FAST_LIB_FILES)
 	export CTS_STEP=tree; $(call stage,cts,6_1_cts_tree)
@@ -53,6 +53,8 @@ $(CTS_DONE): $(PLACE_DONE) | $(FAST_LIB_FILES)
 
 $(GRT_DONE): $(CTS_DONE)
 	$(call stage,route_global,6_2_route_global)
+	$(PYTHON_EXE) flow/congestion_image.py $(BUILD)/6_2_route.guide $(BUILD)/logs/6_2_route_global.log \
+	  $(BUILD)/reports/route_global_congestion.png
 	@rm -f $(STAMPS)/route_global.* && touch $@
 
 $(ROUTE_DONE): $(GRT_DONE)
@@ -98,4 +100,5 @@ $(VIEWS_DONE): $(ECO_DONE) | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	cp $(BUILD)/6_final.v $(BUILD)/views/$(DESIGN_TOP).v
 	cp $(BUILD)/6_final.sdc $(BUILD)/views/$(DESIGN_TOP).sdc
 	cp $(BUILD)/6_final.gds $(BUILD)/views/$(DESIGN_TOP).gds
+	$(PYTHON_EXE) flow/backend_summary.py $(BUILD)
 	@rm -f $(STAMPS)/views.* && touch $@

@@ -7,7 +7,7 @@ from pathlib import Path
 
 SLACK = re.compile(
     r"setup slow\s+(?P<setup>-?[\d.]+) ps\s+tns\s+(?P<setup_tns>-?[\d.]+) ps\s+"
-    r"hold (?P<corner>\w+)\s+(?P<hold>-?[\d.]+) ps\s+tns\s+(?P<hold_tns>-?[\d.]+) ps\s+cells (?P<cells>\d+)")
+    r"hold (?P<corner>\w+)\s+(?P<hold>-?[\d.]+) ps\s+tns\s+(?P<hold_tns>-?[\d.]+) ps(?:\s+cells (?P<cells>\d+))?")
 
 # Stage, its logs, and the report whose last slack line it ends on
 STAGES = [
@@ -25,7 +25,10 @@ def seconds(build, logs):
         path = build / "logs" / f"{log}.time"
         if not path.exists():
             return None
-        total += float(path.read_text().split()[0])
+        found = re.search(r"^([\d.]+) s$", path.read_text(), re.M)
+        if not found:
+            return None
+        total += float(found[1])
     return total
 
 
@@ -65,7 +68,7 @@ def main():
             row += ["-"] * 4
         row.append(str(overflow(build)) if stage == "route-global" and overflow(build) is not None else "-")
         row.append(str(violations(build)) if stage == "route" and violations(build) is not None else "-")
-        row.append(slack["cells"] if slack else "-")
+        row.append(slack["cells"] if slack and slack["cells"] else "-")
         rows.append(row)
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     lines = ["  ".join(cell.rjust(width) for cell, width in zip(row, widths)) for row in rows]

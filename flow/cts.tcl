@@ -111,6 +111,18 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Synthesis ties constant outputs and inputs to one net named after the first scan output.
+# Stitching moves the port to its chain, and the tie net keeps the port's name, so a written
+# netlist would drive the port from both. Such nets take a name of their own.
+set renamed 0
+foreach net [$block getNets] {
+  if {[llength [$net getBTerms]]} continue
+  if {[$block findBTerm [$net getName]] eq "NULL"} continue
+  $net rename "tie_[regsub -all {[^A-Za-z0-9]+} [$net getName] _]"
+  incr renamed
+}
+puts "nets renamed off a port's name: $renamed"
+
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7, and M5 is
 # nearer the truth.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
@@ -190,10 +202,25 @@ repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
   -root_buf $::env(CTS_ROOT_BUFFER) \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
   -sink_clustering_enable \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -repair_clock_nets
+
+# A buffer beside each clock port. The port's driver would otherwise see the whole wire to the
+# root in the middle of the die, with over 150 ps of slew at its end. It goes in after the tree,
+# since the tree builder skips a clock net that already has a buffer.
+foreach port [get_ports {clk_core clk_reg}] {
+  set box [[lindex [[sta::sta_to_db_port $port] getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[[sta::sta_to_db_port $port] getNet] getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [get_name $port]_port
+}
+repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -286,8 +313,19 @@ dict for {name net_name} $macro_nets {
   set registers [concat {*}[lmap clone $clones { clock_sinks [[$clone findITerm GCLK] getNet] }]]
   dict set leaf_drivers $name [list $driver $registers]
 }
+# A leaf driver's clock comes from a net of the tree that may lie far off: buffer long wires
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
-# Each leaf driver takes the gate size whose arrival lies nearest its bank's register mean
+# Slew at a pin at the slow corner, in ps
+proc slew_at {iterm} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+  expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}
+}
+
+# Each leaf driver takes the gate size whose arrival lies nearest its bank's register mean, of
+# those that keep the macro's clock slew within the limit
 estimate_parasitics -placement
 set bank_arrival {}
 dict for {name entry} $leaf_drivers {
@@ -303,17 +341,75 @@ foreach master_name $::env(CTS_MACRO_GATES) {
   dict for {name entry} $leaf_drivers {
     set macro_pin [[$block findInst $name] findITerm $::env(CTS_MACRO_CLOCK_PIN)]
     set offset [expr {[mean_arrival [list $macro_pin]] - [dict get $bank_arrival $name]}]
-    if {![dict exists $choice $name] || abs($offset) < abs([lindex [dict get $choice $name] 1])} {
-      dict set choice $name [list $master $offset]
+    set sharp [expr {[slew_at $macro_pin] <= $::env(CTS_SLOW_SLEW_PS)}]
+    lassign [expr {[dict exists $choice $name] ? [lrange [dict get $choice $name] 1 2] : {0 -1}}] best best_sharp
+    if {$sharp > $best_sharp || ($sharp == $best_sharp && abs($offset) < abs($best))} {
+      dict set choice $name [list $master $offset $sharp]
     }
   }
 }
 dict for {name entry} $leaf_drivers {
   [lindex $entry 0] swapMaster [lindex [dict get $choice $name] 0]
 }
-
 detailed_placement
 estimate_parasitics -placement
+
+# Clock slew. The driver of every tree pin over the limit at the slow corner moves one step up
+# its ladder of sizes. A larger driver loads the level above, so this runs a few rounds.
+proc tree_pins {} {
+  set found {}
+  set nets [lmap port [get_ports {clk_core clk_reg}] { [sta::sta_to_db_port $port] getNet }]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        lappend found $iterm
+        set inst [$iterm getInst]
+        set output [$inst getFirstOutput]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
+            && $output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+proc over_limit {} {
+  sta::worst_slack_cmd max
+  lmap iterm [tree_pins] {
+    if {![$iterm isInputSignal]} continue
+    set vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
+    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew <= $::env(CTS_SLOW_SLEW_PS)} continue
+    list $slew $iterm
+  }
+}
+
+set ladder $::env(CTS_UPSIZE)
+for {set round 0} {$round < 3} {incr round} {
+  set upsized {}
+  foreach entry [over_limit] {
+    set iterm [lindex $entry 1]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $upsized [[$driver getInst] getName]]} continue
+    set driver [$driver getInst]
+    set master [[$driver getMaster] getName]
+    set next [lindex $ladder [expr {[lsearch -exact $ladder $master] + 1}]]
+    if {[lsearch -exact $ladder $master] < 0 || [string range $next 0 2] ne [string range $master 0 2]} continue
+    $driver swapMaster [$db findMaster $next]
+    dict set upsized [$driver getName] $next
+  }
+  if {![dict size $upsized]} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+set over [lmap entry [over_limit] {
+  set iterm [lindex $entry 1]
+  list [lindex $entry 0] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}]
 
 set ::clock_tree_built 1
 constrain
@@ -332,7 +428,12 @@ write_db $build/6_1_cts_tree.odb
 
 # Clock reports: each macro against its bank, and every clock gate with the registers behind it
 set clocks [open $build/reports/cts_clocks.txt w]
-puts $clocks "macro leaf drivers, slow corner"
+puts $clocks [format "clock tree inputs over %s ps at the slow corner: %d" $::env(CTS_SLOW_SLEW_PS) [llength $over]]
+foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
+  puts $clocks [format "  %.1f ps at %s" {*}$entry]
+}
+
+puts $clocks "\nmacro leaf drivers, slow corner"
 dict for {name entry} $leaf_drivers {
   lassign $entry driver registers
   set macro_arrival [mean_arrival [list [[$block findInst $name] findITerm $::env(CTS_MACRO_CLOCK_PIN)]]]

@@ -142,10 +142,9 @@ if {$setup_missed || $hold_missed} {
   puts $timing "[dict size $touched] nets rerouted, $added hold buffers inserted by pin"
   global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
+  set_thread_count $::env(DRT_THREADS)
   detailed_route \
     -output_drc $reports/eco_drc.rpt \
-    -bottom_routing_layer $::env(ROUTING_LAYER_MIN) \
-    -top_routing_layer $::env(ROUTING_LAYER_MAX) \
     -droute_end_iter $::env(DRT_END_ITERATION) \
     -verbose 1
   filler_placement $::env(FINISH_FILL_CELLS)
@@ -158,7 +157,7 @@ if {$setup_missed || $hold_missed} {
 # Database, DEF and netlist before extraction
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
-write_verilog -remove_cells [lmap master $::env(FINISH_FILL_CELLS) {get_lib_cells */$master}] $build/7_eco.v
+write_verilog -remove_cells [concat $::env(FINISH_FILL_CELLS) $::env(FLOOR_TAPCELL)] $build/7_eco.v
 save_image -resolution 0.2 $build/7_eco.png
 
 define_process_corner -ext_model_index 0 X
@@ -172,9 +171,7 @@ close $timing
 set_case_analysis 0 [get_ports scan_en]
 write_sdc -no_timestamp $build/7_eco.sdc
 
-set fields {-fields {slew cap fanout} -digits 1}
-tee -file $reports/eco_paths.txt -quiet {
-  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 {*}$fields
-  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 {*}$fields
-}
+set paths $reports/eco_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $paths
 puts [exec cat $reports/eco_timing.txt]

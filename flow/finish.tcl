@@ -50,7 +50,7 @@ if {$gaps} {
 # Database, DEF and netlist before any extraction, which would drop the router's patches
 write_db $build/6_4_finish.odb
 write_def $build/6_4_finish.def
-write_verilog -remove_cells [lmap master $::env(FINISH_FILL_CELLS) {get_lib_cells */$master}] $build/6_4_finish.v
+write_verilog -remove_cells [concat $::env(FINISH_FILL_CELLS) $::env(FLOOR_TAPCELL)] $build/6_4_finish.v
 save_image -resolution 0.2 $build/6_4_finish.png
 
 # Timing on extracted parasitics, read back for each corner
@@ -76,16 +76,10 @@ puts $stream [format "hold slow %7.1f ps   setup fast %8.1f ps" \
   [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -max]]
 close $stream
 
-set fields {-fields {slew cap fanout} -digits 1}
-tee -file $reports/finish_paths.txt -quiet {
-  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 {*}$fields
-  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 {*}$fields
-}
-tee -file $reports/finish_checks.txt -quiet {
-  report_check_types -violators -max_slew -max_capacitance -max_fanout
-}
-tee -file $reports/finish_area.txt -quiet {
-  report_design_area
-  report_cell_usage
-}
+set paths $reports/finish_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $paths
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/finish_checks.txt
+tee -file $reports/finish_area.txt -quiet {report_design_area}
+tee -file $reports/finish_area.txt -append -quiet {report_cell_usage}
 puts [exec cat $reports/finish_timing.txt]

@@ -1,12 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
 read_db $build/6_2_route_global.odb
+set_thread_count $::env(DRT_THREADS)
+set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) -clock $::env(GRT_CLOCK_LAYERS)
 
 set reports $build/reports
 detailed_route \
   -output_drc $reports/route_drc.rpt \
-  -output_maze $build/logs/route_maze.log \
-  -bottom_routing_layer $::env(ROUTING_LAYER_MIN) \
-  -top_routing_layer $::env(ROUTING_LAYER_MAX) \
   -droute_end_iter $::env(DRT_END_ITERATION) \
   -drc_report_iter_step 10 \
   -verbose 1

@@ -63,15 +63,9 @@ close $timing
 # ASAP7 has no antenna rules, so this must find nothing
 check_antennas -report_file $reports/route_global_antennas.txt
 
-set fields {-fields {slew cap fanout} -digits 1}
-tee -file $reports/route_global_paths.txt -quiet {
-  report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 {*}$fields
-  report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 {*}$fields
-}
-
-save_image -resolution 0.25 -display_option {{Heat Maps/Routing Congestion} true} \
-  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  $reports/route_global_congestion.png
+set paths $reports/route_global_paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $paths
 
 write_guides $build/6_2_route.guide
 write_db $build/6_2_route_global.odb

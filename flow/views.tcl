@@ -1,5 +1,6 @@
 # One corner a session: with several loaded, the fast model would take the slow clock-to-output
 source [file join [file dirname [info script]] load.tcl]
+read_timing_views
 read_db $build/6_final.odb
 
 set corner $::env(VIEWS_CORNER)
@@ -39,35 +40,39 @@ foreach call $held_drivers {
 # Slack at this corner
 set stream [open $reports/views_timing_$corner.txt w]
 puts $stream [format "%s setup %8.1f ps  tns %10.1f ps   hold %7.1f ps  tns %8.1f ps" $corner \
-  [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
-  [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+  [sta::worst_slack -max] [sta::total_negative_slack -max] \
+  [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Slew at every pin of the clock trees: buffers, gates and the clock pins they drive
+# Slew at every pin of the clock trees: the clock pins of registers and macros, and the inputs
+# and outputs of the tree's buffers and gates
 set nets [lmap port [get_ports {clk_core clk_reg}] { [sta::sta_to_db_port $port] getNet }]
-set slews {}
+set slews {sinks {} tree {}}
 while {[llength $nets]} {
   set next {}
   foreach net $nets {
     foreach iterm [$net getITerms] {
       set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins $name]
-      set vertex [lindex [$pin vertices] 0]
-      lappend slews [list [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}] $name]
+      set vertex [lindex [[get_pins $name] vertices] 0]
+      set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
       set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
+        dict lappend slews tree [list $slew $name]
         set output [$inst getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
         }
+      } else {
+        dict lappend slews sinks [list $slew $name]
       }
     }
   }
   set nets $next
 }
-set slews [lsort -real -decreasing -index 0 $slews]
-puts $stream [format "%s clock slew: %d pins, worst %.1f ps at %s" $corner [llength $slews] {*}[lindex $slews 0]]
-foreach entry [lrange $slews 1 4] {
-  puts $stream [format "  %.1f ps at %s" {*}$entry]
+dict for {kind entries} $slews {
+  set entries [lsort -real -decreasing -index 0 $entries]
+  set over [lmap entry $entries { if {[lindex $entry 0] <= $::env(VIEWS_CLOCK_SLEW_PS)} continue; set entry }]
+  puts $stream [format "%s clock slew at %s: %d pins, worst %.1f ps at %s, %d over %s ps" $corner $kind \
+    [llength $entries] {*}[lindex $entries 0] [llength $over] $::env(VIEWS_CLOCK_SLEW_PS)]
 }
 
 # Register clock arrivals, and the port registers against their clock's mean
@@ -102,9 +107,7 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
 }
 close $stream
 
-set fields {-fields {slew cap fanout} -digits 1}
-tee -file $reports/views_paths_$corner.txt -quiet {
-  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 {*}$fields
-  report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 {*}$fields
-}
+set paths $reports/views_paths_$corner.txt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 > $paths
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 >> $paths
 puts [exec cat $reports/views_timing_$corner.txt]
