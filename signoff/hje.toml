@@ -1,6 +1,9 @@
 include = "signoff/hje.limits.toml"
 design = "design.json"
 
+# The layout has about 100,000 cells and 20 macros, so every tool gets four times its time
+patience = 4
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -29,6 +32,85 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
 
+# Lockup latches join each chain's clk_reg segment to its clk_core flops
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, open while the launching clock is low, added by the stitching stage"
+
+# The register port takes word addresses, and no register is wider than 6 bits
+[[allow]]
+what = "unread_input"
+names = [
+  "reg_addr[0]",
+  "reg_addr[1]",
+  "reg_wdata[6]",
+  "reg_wdata[7]",
+  "reg_wdata[8]",
+  "reg_wdata[9]",
+  "reg_wdata[10]",
+  "reg_wdata[11]",
+  "reg_wdata[12]",
+  "reg_wdata[13]",
+  "reg_wdata[14]",
+  "reg_wdata[15]",
+  "reg_wdata[16]",
+  "reg_wdata[17]",
+  "reg_wdata[18]",
+  "reg_wdata[19]",
+  "reg_wdata[20]",
+  "reg_wdata[21]",
+  "reg_wdata[22]",
+  "reg_wdata[23]",
+  "reg_wdata[24]",
+  "reg_wdata[25]",
+  "reg_wdata[26]",
+  "reg_wdata[27]",
+  "reg_wdata[28]",
+  "reg_wdata[29]",
+  "reg_wdata[30]",
+  "reg_wdata[31]",
+]
+reason = "byte offset of a word address, and write data above the widest register field (6 bits)"
+
+# Registers that synthesis merged with an equal one (the units' reset stages, counters that track
+# each other), recoded (small state machines) or mapped through its memory pass (the return skid's
+# pair array), so that no register of the netlist carries their names
+[[retimed]]
+registers = [
+  "g_bank*.u_bank.done_backlog",
+  "g_bank*.u_bank.queue_count",
+  "g_bank*.u_bank.queue_slot",
+  "g_bank*.u_bank.return_occupied",
+  "g_bank*.u_bank.rst",
+  "g_bank*.u_bank.u_request_fifo.read_pointer",
+  "g_bank*.u_bank.u_return_skid.credits",
+  "g_bank*.u_bank.u_return_skid.entry_pair",
+  "mode_value",
+  "pairs_taken",
+  "rst_compactor",
+  "rst_dispatch",
+  "rst_east",
+  "rst_mode",
+  "rst_partition",
+  "rst_port_core",
+  "rst_regs",
+  "rst_west",
+  "shadow_field",
+  "tuples_taken",
+  "u_compactor.g_skid*.count",
+  "u_mode_control.settle",
+  "u_mode_control.state",
+  "u_partition_buffer.candidate_partition",
+  "u_partition_buffer.fifo_count",
+  "u_partition_buffer.read_pointer",
+  "u_partition_buffer.read_stage",
+  "u_partition_buffer.write_slot",
+  "u_west_port.count",
+  "u_west_port.write_pointer",
+]
+reason = "merged, recoded or memory-mapped by synthesis, so the netlist has no register of the RTL's name"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.*req*"]
@@ -38,6 +120,28 @@ reason = "register port request, clk_reg to clk_core, 4-phase level handshake"
 scheme = "synchroniser"
 from = ["u_reg_port.*ack*"]
 reason = "register port acknowledge, clk_core to clk_reg, 4-phase level handshake"
+
+# Where a chain passes from clk_reg flops into clk_core ones, it runs through a lockup latch and is
+# live only while scan_en is 1. This entry comes first, so that these joins are not taken for the
+# register port crossings.
+[[crossing]]
+scheme = "other"
+from = ["reg_rdata", "cfg_wdata"]
+to = ["scan_out"]
+reason = "scan path through a lockup latch; func holds scan_en at 0, so the shift data input is never selected"
+
+# Holding registers of the register port, named by their output nets. The core samples them only
+# in the cycle after the request synchroniser rises, and the clk_reg side loads the read data only
+# once the acknowledge synchroniser has risen.
+[[crossing]]
+scheme = "qualified"
+from = ["cfg_addr", "cfg_write", "cfg_wdata"]
+reason = "register port access held stable from req rising until ack is seen; the core takes it on the synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_rdata"]
+reason = "core read data held from ack rising until req falls; clk_reg loads reg_rdata on the synchronized ack"
 
 [[crossing]]
 scheme = "reset"
