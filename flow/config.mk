@@ -21,13 +21,14 @@ SYNTH_TIEHI = TIEHIx1_ASAP7_75t_R H
 SYNTH_TIELO = TIELOx1_ASAP7_75t_R L
 SYNTH_BUFFER = BUFx2_ASAP7_75t_R A Y
 
-# Floorplan: the outline follows from the netlist unless FLOOR_CORE_AREA is given as x0 y0 x1 y1.
-# The cell growth (taps and placement buffers over the netlist with scan flops) is measured on the
-# trial placement.
+# Floorplan. The outline is frozen at RTL freeze: the core that 48% utilization at an aspect of
+# 1.5 gave the frozen netlist (316.224 x 210.600 um, die 318.384 x 212.760 um). Emptying
+# FLOOR_CORE_AREA derives it again from the netlist, the utilization, the aspect and the cell
+# growth (taps and placement buffers over the netlist with scan flops, from the trial placement).
 FLOOR_UTILIZATION = 48
 FLOOR_ASPECT = 1.5
 FLOOR_CELL_GROWTH = 1.04
-FLOOR_CORE_AREA =
+FLOOR_CORE_AREA = 1.08 1.08 317.304 211.68
 FLOOR_MARGIN = 1.08
 FLOOR_SITE = asap7sc7p5t
 FLOOR_HALO = 5
