@@ -73,44 +73,6 @@ names = [
 ]
 reason = "byte offset of a word address, and write data above the widest register field (6 bits)"
 
-# Registers that synthesis merged with an equal one (the units' reset stages, counters that track
-# each other), recoded (small state machines) or mapped through its memory pass (the return skid's
-# pair array), so that no register of the netlist carries their names
-[[retimed]]
-registers = [
-  "g_bank*.u_bank.done_backlog",
-  "g_bank*.u_bank.queue_count",
-  "g_bank*.u_bank.queue_slot",
-  "g_bank*.u_bank.return_occupied",
-  "g_bank*.u_bank.rst",
-  "g_bank*.u_bank.u_request_fifo.read_pointer",
-  "g_bank*.u_bank.u_return_skid.credits",
-  "g_bank*.u_bank.u_return_skid.entry_pair",
-  "mode_value",
-  "pairs_taken",
-  "rst_compactor",
-  "rst_dispatch",
-  "rst_east",
-  "rst_mode",
-  "rst_partition",
-  "rst_port_core",
-  "rst_regs",
-  "rst_west",
-  "shadow_field",
-  "tuples_taken",
-  "u_compactor.g_skid*.count",
-  "u_mode_control.settle",
-  "u_mode_control.state",
-  "u_partition_buffer.candidate_partition",
-  "u_partition_buffer.fifo_count",
-  "u_partition_buffer.read_pointer",
-  "u_partition_buffer.read_stage",
-  "u_partition_buffer.write_slot",
-  "u_west_port.count",
-  "u_west_port.write_pointer",
-]
-reason = "merged, recoded or memory-mapped by synthesis, so the netlist has no register of the RTL's name"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_port.*req*"]
