@@ -29,6 +29,33 @@ sta::set_gated_clk_checks_enabled 1
 write_timing_model -library_name hje_$corner -cell_name hje $views/hje_$corner.lib
 if {$corner eq [lindex $::env(VIEWS_CORNERS) 0]} {
   write_abstract_lef -bloat_occupied_layers $views/hje.lef
+
+  # Pin order: each port with its edge and place, counter-clockwise from the south-west corner
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set box [$bpin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set layer [[[lindex [$bpin getBoxes] 0] getTechLayer] getName]
+      set distances [list [list south [expr {$y - [$die yMin]}] 0 $x] [list east [expr {[$die xMax] - $x}] 1 $y] \
+        [list north [expr {[$die yMax] - $y}] 2 [expr {-$x}]] [list west [expr {$x - [$die xMin]}] 3 [expr {-$y}]]]
+      lassign [lindex [lsort -integer -index 1 $distances] 0] edge - rank along
+      lappend pins [list $rank $along [$bterm getName] $edge $x $y $layer]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $views/hje_pins.csv w]
+  puts $stream "port,edge,x_um,y_um,layer"
+  foreach pin [lsort -command {apply {{a b} {
+    expr {[lindex $a 0] != [lindex $b 0] ? [lindex $a 0] - [lindex $b 0] : [lindex $a 1] - [lindex $b 1]}
+  }}} $pins] {
+    lassign $pin - - name edge x y layer
+    puts $stream [format "%s,%s,%.3f,%.3f,%s" $name $edge [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $layer]
+  }
+  close $stream
 }
 
 rename set_driving_cell {}
