@@ -7,29 +7,66 @@ module hje_tb;
 
   hje_tb_if pins ();
 
+  // Engine inputs
+  // The engine takes its inputs from module variables copied from the interface, not from the
+  // interface itself. Verilator 5.046 left netlist gates fed only by the bench class's writes
+  // through the virtual interface at their time-zero values.
+  logic rst_core_n;
+  logic rst_reg_n;
+  logic in_valid;
+  logic [255:0] in_data;
+  logic [3:0] in_mask;
+  logic out_ready;
+  logic reg_req;
+  logic reg_write;
+  logic [15:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic scan_en;
+  logic [15:0] scan_in;
+
+  initial begin : input_copy
+    forever begin
+      rst_core_n = pins.rst_core_n;
+      rst_reg_n = pins.rst_reg_n;
+      in_valid = pins.in_valid;
+      in_data = pins.in_data;
+      in_mask = pins.in_mask;
+      out_ready = pins.out_ready;
+      reg_req = pins.reg_req;
+      reg_write = pins.reg_write;
+      reg_addr = pins.reg_addr;
+      reg_wdata = pins.reg_wdata;
+      scan_en = pins.scan_en;
+      scan_in = pins.scan_in;
+      @(pins.rst_core_n or pins.rst_reg_n or pins.in_valid or pins.in_data or pins.in_mask or
+        pins.out_ready or pins.reg_req or pins.reg_write or pins.reg_addr or pins.reg_wdata or
+        pins.scan_en or pins.scan_in);
+    end
+  end
+
   hje dut (
     .clk_core      (pins.clk_core),
     .clk_reg       (pins.clk_reg),
-    .rst_core_n    (pins.rst_core_n),
-    .rst_reg_n     (pins.rst_reg_n),
-    .in_valid      (pins.in_valid),
+    .rst_core_n    (rst_core_n),
+    .rst_reg_n     (rst_reg_n),
+    .in_valid      (in_valid),
     .in_ready      (pins.in_ready),
-    .in_data       (pins.in_data),
-    .in_mask       (pins.in_mask),
+    .in_data       (in_data),
+    .in_mask       (in_mask),
     .out_valid     (pins.out_valid),
-    .out_ready     (pins.out_ready),
+    .out_ready     (out_ready),
     .out_data      (pins.out_data),
     .out_count     (pins.out_count),
     .out_spill     (pins.out_spill),
     .out_partition (pins.out_partition),
-    .reg_req       (pins.reg_req),
-    .reg_write     (pins.reg_write),
-    .reg_addr      (pins.reg_addr),
-    .reg_wdata     (pins.reg_wdata),
+    .reg_req       (reg_req),
+    .reg_write     (reg_write),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
     .reg_ack       (pins.reg_ack),
     .reg_rdata     (pins.reg_rdata),
-    .scan_en       (pins.scan_en),
-    .scan_in       (pins.scan_in),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
     .scan_out      (pins.scan_out)
   );
 
