@@ -137,9 +137,10 @@ include flow/backend.mk
 include scripts/own.mk
 include ci.mk
 
-# The whole sign-off of the routed layout, then our own checks on it. Every part runs even when
-# an earlier one fails, and the target fails if any did. SIGNOFF OPEN, with every miss listed in
-# signoff/pending, exits 0.
+# The whole sign-off of the routed layout, then our own checks on it. The floorplan rules read the
+# placement, since the utilization they hold is the one at the start and fill counts in the final
+# database. Every part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0.
 SIGNOFF_JOBS ?= 8
 
 # After the includes, since the prerequisite is named in flow/backend.mk
@@ -148,7 +149,7 @@ signoff: $(VIEWS_DONE)
 	@failed=""; \
 	signoff run signoff/hje.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/logs/signoff.log || failed="signoff"; \
 	$(MAKE) own-checks || failed="$$failed own"; \
-	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/6_final.odb 2>&1 | tee $(BUILD)/logs/check_floorplan_final.log \
+	$(MAKE) check-floorplan CHECK_ODB=$(BUILD)/5_place.odb 2>&1 | tee $(BUILD)/logs/check_floorplan.log \
 	  || failed="$$failed floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part ran and none failed"

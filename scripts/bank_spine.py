@@ -17,8 +17,9 @@ BANKS = 8
 ROWS = {bank: ("north" if bank < 4 else "south", bank % 4) for bank in range(BANKS)}
 
 # The spine register of a bank is found as the registers that both feed its request FIFO and are
-# fed by the hash lanes, and its match register as the registers on the bank's gated clock that
-# feed the bank's input skid in the compactor. Both follow the netlist, not register names,
+# fed by the hash lanes, and its match register as the registers on the bank's gated clock (the
+# gate or, after the clock tree, one of its clones) that feed the bank's input skid in the
+# compactor. Both follow the netlist, not register names,
 # which synthesis takes from whichever wire a register drives.
 SESSION = r"""
 foreach lib {{{libraries}}} {{
@@ -160,7 +161,7 @@ for {{set bank 0}} {{$bank < {banks}}} {{incr bank}} {{
   }}
   set match {{}}
   foreach cell [start_cells $skid] {{
-    if {{[clock_gate_of $cell] eq $gate}} {{
+    if {{[string first $gate [clock_gate_of $cell]] == 0}} {{
       lappend match $cell
     }}
   }}
