@@ -69,5 +69,37 @@ this table.
      -
      - 101,405
      -
+   * - ``layout-1``
+     - ``fc6b6fd``
+     - clock tree, hold repaired
+     - +8.8
+     - 0
+     - +14.9 at FF
+     -
+     -
+     - 101,406
+     -
+   * - ``layout-1``
+     - ``fc6b6fd``
+     - global route, repaired
+     - +3.6
+     - 0
+     - +9.9 at FF
+     - 0
+     -
+     - 101,557
+     -
+   * - ``layout-1``
+     - ``fc6b6fd``
+     - detailed route, fill, GDS (finish)
+     - -9.4
+     - -40.2
+     - +3.1 at FF
+     - 0
+     - 2
+     - 101,557
+     - 33,245 (50%), 52,635 with fill
 
-Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``. The picture ``place.png`` is of place-3.
+Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
+``rtl_freeze.rst``. The picture ``place.png`` is of place-3; ``layout_1_routed.png`` is the routed
+layout of layout-1 and ``layout_1_congestion.png`` its global route congestion.
