@@ -44,7 +44,8 @@ DRT_END_ITERATION = 64
 
 # Finish: plain fill of each threshold flavour, since decap cells added after routing can break
 # spacing to wires
-FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 
 # ECO on the finished database
 ECO_DRT_THREADS = 8
