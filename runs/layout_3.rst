@@ -54,18 +54,77 @@ detailed route may leave misses that the ECO without metal cannot mend on the ho
 Detailed route
 --------------
 
-Detailed route started on 10 threads. Its first pass took 63 minutes:
+Detailed route ran on 10 threads from the cached global route (scripts of commit ``14afbbd``) and
+ended with no violation after 5 h 9 min, at a peak
+of 42.9 GB (the router's own figure; 43.9 GB resident by ``ps``). Its passes against layout-1's:
 
 .. code-block:: text
 
-    layout-1  Completing 100% with 47772 violations.  elapsed time = 00:44:32, memory = 36291.92 (MB)
-    layout-2  Completing 100% with 33796 violations.  elapsed time = 01:18:35, memory = 37895.95 (MB)
-    layout-3  Completing 100% with 31003 violations.  elapsed time = 01:03:04, memory = 37940.89 (MB)
+    pass          layout-1                 layout-3
+    0             44 min  47,772 left      66 min  41,716 left
+    1             51 min   7,937           98 min   8,460
+    2             43 min   6,355           71 min   6,648
+    3             25 min     227           58 min     288
+    4 and later    5 min   2 stay to 64    15 min   5, 1, 1, 0 (ends after pass 7)
+    total        2 h 57 min                5 h 9 min
 
-Going back to the first grid's M5 and M6 straps recovered 15 of the 34 minutes that layout-2 lost
-against layout-1, so the grid explains part of it. The rest is not explained yet. Other changes
-since layout-1 are the global route's larger M2 and M3 derating (0.40 and 0.30 against 0.25),
-which left fewer first-pass violations, the smaller die with the same macros, and the 68 FIFO
-load wires on the spine; none of them was measured on its own. At this pace the whole route takes
-about four hours, so it could not end within this session, and it stopped with it. Its stages
-through global route are kept under their content keys, so the next run starts at detailed route.
+    layout-3 wire 847,731 um: M2 144,352, M3 293,803, M4 185,441, M5 97,682, M6 120,972, M7 5,479
+
+The first pass left 13% fewer violations than layout-1's, and the later passes removed them at
+the same rate, yet each pass took 1.5 to 2.3 times as long, with 9.7 of the 10 threads busy
+throughout (10 h 40 min of processor time in the first pass against 7 h 3 min). The work per
+routing tile has therefore grown, not the number of tiles to repair. What grew since layout-1 is
+the density of the die (6.6% less area for the same macros), the number of gated clock nets
+behind the new clock gates, and the denser M7, M8 and M9 grid with its via arrays; none of them
+was measured on its own, since one detailed route takes most of a session on this machine.
+The route's time is why layout-3's sign-off could not follow in the same session as its
+placement.
+
+Finish and ECO
+--------------
+
+The finish stage first stopped at its fill (``[ERROR DPL-0050] No fillers found for SLVTN``):
+layout-1 had no SLVT cell, while repair on layout-2 and layout-3 placed some, and the fill list
+named only the LVT and RVT fillers. Commit ``f558ef5`` adds the SLVT fillers to the finish's and
+the ECO's fill; it changes no stage before the finish.
+
+With the SLVT fillers the finish stage ran in 5 minutes (600,211 fillers) and timed the extracted
+layout at setup +11.4 ps at SS and hold -1.3 ps at FF (total -2.2 ps over two endpoints):
+
+.. code-block:: text
+
+    setup slow     11.4 ps  tns        0.0 ps   hold fast    -1.3 ps  tns     -2.2 ps
+    hold slow    23.9 ps   setup fast    181.0 ps
+
+    pairs_taken[0] -> u_regs.event_count[20]/D                  func, -1.3 ps at FF
+    g_bank[4].u_bank.walk_remaining[5] -> walk_remaining[4]/SI  shift, -0.9 ps at FF
+
+The ECO without metal (12 min, 4.5 GB peak) swapped 28 drivers to a lower threshold flavour,
+which took the pins over the slow corner's 320 ps slew limit from 28 to 24 (worst 342.7 ps, at
+OAI21 inputs on nets of 40 to 95 loads driven by BUFx10 repair buffers) and left setup and hold
+as they were. It cannot mend hold, and 32 clock pins read more than 58 ps of slew at TT, up to
+86.5 ps against the specification's 60 ps: the slot_key registers of bank 6, part of bank 5's
+return skid, and the clock pins of bank 4's macro clock gates.
+
+Cause of the clock-pin slew
+---------------------------
+
+The flow gives the clock nets M4 to M7 (``GRT_CLOCK_LAYERS``), but the global router applies
+that range only to clock nets that clock no register: leaf nets get the signal layers. The guides
+of the worst leaves lie on M1 to M3 (bank 6's ``clknet_3_1__leaf_...gated_clk``: 33 M2 and 21 M3
+guide boxes against 5 on M4), and the router followed them:
+
+.. code-block:: text
+
+    leaf net (sinks)                                  routed length by layer (um)
+    clknet_3_1__leaf_g_bank[6].gated_clk (19)         M2 10.0  M3 42.0  M4 27.4  M5 2.6
+    clknet_2_3__leaf_g_bank[5].gated_clk_clone_3 (13) M2 31.7  M3 54.4
+
+Bank 6's leaf buffer, a BUFx24, stands about 32 um from its registers, and its wire adds 28.3 ps
+of delay at TT and takes the slew from 10.8 ps at the buffer to 86.0 ps at the pins. The tree
+stage judged leaf slew with the placement estimate and the slow corner's 55 ps bound, and no later
+stage checks clock-pin slew before the ECO. The fix lies before routing: shorter leaves (a smaller
+cluster diameter, or leaf buffers kept beside their registers) and a clock-pin slew check with
+the global route's parasitics, mended there; either needs a new tree and route. In bank 4 a
+repair buffer (``wire22244``, BUFx10) drives the clock pins of the bank's two macro clock gates
+and two gate clones over 130 um; the slew repair after global route buffered that clock net.
