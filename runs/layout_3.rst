@@ -126,5 +126,6 @@ stage judged leaf slew with the placement estimate and the slow corner's 55 ps b
 stage checks clock-pin slew before the ECO. The fix lies before routing: shorter leaves (a smaller
 cluster diameter, or leaf buffers kept beside their registers) and a clock-pin slew check with
 the global route's parasitics, mended there; either needs a new tree and route. In bank 4 a
-repair buffer (``wire22244``, BUFx10) drives the clock pins of the bank's two macro clock gates
-and two gate clones over 130 um; the slew repair after global route buffered that clock net.
+wire buffer (``wire22244``, BUFx10), which the tree stage's ``repair_clock_nets`` put on a clock
+net longer than ``CTS_WIRE_LENGTH`` (100 um), drives the clock pins of the bank's two macro clock
+gates and two gate clones over 130 um of wire.
