@@ -7,9 +7,11 @@ clocks, resets, register port and scan ports, and nothing is shared between the 
 behaviour at the ports is given in the HJE interface, and the structure behind them in the HJE
 specification. This note gives what the chip needs to place, connect, time and supply the block.
 
-Figures marked *layout-1* come from the first routed layout (RTL at 4 probe slots, first frozen
-outline). The hand-off of record will be built from layout-3 with ``make handoff``, and every
-figure marked *to be filled from layout-3* is replaced from that build.
+Figures marked *layout-3* come from layout run layout-3, the first routed layout of the second
+RTL freeze, built with ``make handoff`` from its final database; it is not signed off (hold at FF,
+clock-pin slew and max slew miss, as the README lists). Figures marked *layout-1* come from the
+first routed layout (RTL at 4 probe slots, first frozen outline) and stand where layout-3 has no
+figure of its own yet.
 
 Views
 -----
@@ -245,7 +247,7 @@ mode beside the netlist's own timing under the same constraints file. The netlis
 model with the derates above, and one register on each clock whose clock passes a buffer delayed
 by the block's mean insertion delay, so that the port budgets count from that register. The worst
 slack of each port
-group on layout-1, from ``readback_SS.txt``:
+group on layout-3, from ``readback_SS.txt``:
 
 .. list-table::
    :header-rows: 1
@@ -255,42 +257,45 @@ group on layout-1, from ``readback_SS.txt``:
      - setup, model (ps)
      - hold, netlist (ps)
      - hold, model (ps)
-   * - west stream in
-     - 41.4
-     - 86.9
-     - 33.7
-     - 64.1
-   * - ``in_ready``
-     - 240.7
-     - 237.1
-     - 235.7
-     - 244.6
-   * - ``out_ready``
-     - 22.5
-     - 61.7
-     - 78.7
-     - 110.5
-   * - east stream out
-     - 141.8
-     - 137.6
-     - 92.1
-     - 102.2
+   * - west inputs
+     - 59.3
+     - 106.0
+     - 25.5
+     - 60.1
+   * - west outputs (``in_ready``)
+     - 300.1
+     - 298.5
+     - 183.8
+     - 186.0
+   * - east inputs (``out_ready``)
+     - 34.1
+     - 75.1
+     - 57.3
+     - 99.9
+   * - east outputs
+     - 188.0
+     - 187.3
+     - 83.2
+     - 86.4
    * - register port in
-     - 1431.5
-     - 1460.6
-     - 49.9
-     - 61.0
+     - 1489.3
+     - 1514.5
+     - 39.4
+     - 50.6
    * - register port out
-     - 1637.5
-     - 1623.0
-     - 123.2
-     - 139.4
+     - 1694.8
+     - 1684.1
+     - 108.5
+     - 122.1
 
-The outputs agree within 16 ps. On the inputs the model is optimistic by up to 46 ps in setup and
-32 ps in hold, so the read-back fails its 10 ps tolerance there. ``write_timing_model`` folds each
+The stream outputs agree within 3 ps and the register port's outputs within 14 ps. On the inputs
+the model is optimistic by up to 47 ps in setup and 43 ps in hold, so the read-back fails its
+10 ps tolerance there and on the register port's outputs. ``write_timing_model`` folds each
 input's path and its capture register's clock into one setup and one hold value, and so loses the
-OCV between the early and the late arrival of the block's clock (10% of about 340 ps). The chip must
-therefore keep 50 ps of setup and hold margin on its paths into the block, or time them flat.
+OCV between the early and the late arrival of the block's clock (10% of about 390 ps). The chip
+must therefore keep 50 ps of setup and hold margin on its paths into the block, or time them
+flat. The read-back placed its reference registers at the netlist's mean clock arrival, 391.7 ps
+for ``clk_core`` and 99.1 ps for ``clk_reg`` at SS.
 
 The model's reset arcs count from the clock pin and cannot hold the block's bound on the resets,
 which counts without clock latency, so they were not compared.
@@ -309,9 +314,10 @@ chain description is handed off. Note that the Liberty models are written in fun
 which the scan inputs have no arc, so the chip times the scan ports in shift mode against the
 budgets above or flat.
 
-On layout-1 the scan outputs are not gated yet, and shift-mode hold misses at scan inputs by up to
-47.4 ps. The stitching stage and a shift-mode hold pass address both for layout-3 (to be filled
-from layout-3).
+On layout-3 the scan outputs are gated, and shift-mode hold misses at FF at three scan-input
+paths, by 6.2 ps at worst (``scan_in[0]`` to the first flop of its chain), after the tree's
+shift-mode hold pass had left them 11.9 ps positive; the README lists it. On layout-1 they missed
+by up to 47.4 ps.
 
 Power grid
 ----------
@@ -378,12 +384,12 @@ adds to it, so the chip's budget must hold its part within its total less these 
      - 4.04% (25.4 mV), head macro of bank 4
    * - layout-3
      - bumps as above
-     - to be filled from layout-3's sign-off (1.63% by the flow's estimate on the placement)
-     - to be filled from layout-3's sign-off (2.40% by the flow's estimate on the placement)
+     - 0.53% (3.3 mV); the flow's estimate on the placement read 1.63%
+     - 0.95% (6.0 mV); the flow's estimate on the placement read 2.40%
 
-On layout-1 the block used about twice its 2%. The flow's estimate takes about twice the power of
-sign-off's workload and read about twice sign-off's drop on layout-1, so layout-3's sign-off figure
-is expected near half the estimate; it has not been measured.
+On layout-1 the block used about twice its 2%; on layout-3 it uses about half of it. The flow's
+estimate takes its power from the timer's default activity and read about three times sign-off's
+drop on layout-3 (about twice on layout-1), so it serves to compare grids, not as a figure.
 
 Power
 -----
@@ -415,7 +421,8 @@ The 80 mW of the macros draw about 127 mA at 0.63 V. Sign-off's power check on l
 activity of the sustained workload at SS, gave 153.6 mW for the block, of which it counted
 115.0 mW in the macros (the 80 mW and what their Liberty views give for their pins), 15.7 mW in
 the clock network and 3.3 mW of leakage. Two copies draw about
-twice that. Layout-3 runs at 2 probe slots and is to be filled from layout-3.
+twice that. On layout-3, at 2 probe slots, the same check gave 141.7 mW: 116.0 mW in the macros,
+10.3 mW in the clock network and 3.5 mW of leakage; two copies draw about 283 mW.
 
 Caveats
 -------
@@ -444,8 +451,9 @@ What was checked
        read-back's top
      - use in a chip floorplan or router
    * - Liberty models
-     - read back by ``make handoff`` at SS against the netlist (see Timing): outputs within 16 ps,
-       inputs optimistic by up to 46 ps, which fails the 10 ps tolerance; all three read by sta
+     - read back by ``make handoff`` at SS against the netlist on layout-3 (see Timing): stream
+       outputs within 3 ps, register outputs within 14 ps, inputs optimistic by up to 47 ps,
+       which fails the 10 ps tolerance; all three read by sta
      - TT and FF against the netlist; the fast model for hold
    * - SDC
      - written by the timer from the committed constraints on the final layout
@@ -458,12 +466,12 @@ What was checked
        from its outline by the same rule
      - a mirrored copy in a chip
    * - clocks, resets, port budgets, scan
-     - sign-off of the block (``make signoff``), the testbench's reset runs and the scan shift
-       simulation, on layout-1
-     - layout-3 (to be filled)
+     - sign-off of the block on layout-3 (``signoff run``, with the misses the README lists), the
+       testbench's reset runs, and the own checks on layout-3's final netlist
+     - the chip's own timing of the block
    * - power grid and drop
-     - sign-off's static drop on layout-1
-     - layout-3 (to be filled); drop with the chip's own bumps
+     - sign-off's static drop on layout-3, fed at the bump points that the specification gives
+     - drop with the chip's own bumps and grid
    * - GDS
-     - sign-off's DRC and LVS on layout-1
+     - sign-off's DRC and LVS on layout-3
      - merged with SRAM layouts

@@ -189,6 +189,26 @@ this table.
      - 31,003 (router)
      -
      -
+   * - ``layout-3``
+     - ``3aa0280``
+     - detailed route again from the cached global route: 5 h 9 min, 42.9 GB
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - ``layout-3``
+     - ``3aa0280``
+     - finish and ECO without metal (scripts ``f558ef5``)
+     - +11.4
+     - 0
+     - -1.3 at FF
+     -
+     -
+     - 81,190
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
 ``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``. The picture ``place.png`` is of layout-2's placement;

@@ -129,3 +129,102 @@ the global route's parasitics, mended there; either needs a new tree and route. 
 wire buffer (``wire22244``, BUFx10), which the tree stage's ``repair_clock_nets`` put on a clock
 net longer than ``CTS_WIRE_LENGTH`` (100 um), drives the clock pins of the bank's two macro clock
 gates and two gate clones over 130 um of wire.
+
+Sign-off
+--------
+
+``signoff run signoff/hje.toml -j 12 --record`` on the ECO's database and GDS (sign-off 1.6d,
+configuration of commit ``ef04f8e``, with ``signoff/pending`` emptied for the run so that every
+miss shows) took 51 minutes beside the views:
+
+.. code-block:: text
+
+    SIGNOFF FAIL hje (not signed off): 24 passed; failed: crossings, slack, clocks, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    FAIL  crossings    7 of 8 items passed
+          fail other/reg_rdata: cfg_wdata: matches no crossing that an earlier entry has not taken
+    FAIL  electrical   7 of 13 items passed
+          fail slew/func/SS: 4 pins over; worst _078913_/A2 0.3221 ns (at most 0.32)
+          fail slew/func/TT: 4 pins over; worst _089750_/A2 0.3208 ns (at most 0.32)
+          fail slew/func/FF: 20 pins over; worst _089750_/A2 0.3408 ns (at most 0.32)
+          (the same in shift)
+    FAIL  slack        34 of 36 items passed
+          fail hold/func/FF: -0.001336 ns, pairs_taken[0]$_DFF_P_/QN to u_regs.event_count[20]$_DFF_P_/D;
+               2 of 35332 endpoints miss
+          fail hold/shift/FF: -0.006195 ns, scan_in[0] to u_west_port.entry_data[289]$_DFF_P_/SI;
+               3 of 35351 endpoints miss
+    FAIL  clocks       14 of 16 items passed
+          fail slew/func/TT: 86.55 ps (at most 60), g_bank[6].u_bank.slot_key[1][14]$_DFF_P_/CLK;
+               29 of 16933 pins over (the same in shift)
+    PASS  routing 6 of 6, drc 3 of 3, lvs 7 of 7, ir 2 of 2, grid 7 of 7, power 4 of 4,
+          parasitics, corners, macros, placement, equiv, rtl, gatesim, sdc, constrained,
+          exceptions, structure, size, design, bench, coverage, mutants, lock, goals
+
+Main figures (``runs/signoff.csv``):
+
+.. code-block:: text
+
+    setup slack func  SS +11.4 ps   TT +131.7 ps   FF +181.0 ps
+    hold slack  func  SS +23.9 ps   TT   +9.5 ps   FF   -1.3 ps
+    hold slack  shift SS +23.9 ps   TT   +9.5 ps   FF   -6.2 ps
+    clk_core mean arrival SS 391.7 ps, TT 301.3 ps, FF 250.2 ps; clk_reg SS 99.1 ps
+    port skew 37.4 ps, clock-pin slew 86.55 ps at TT
+    IR drop VDD 0.53% (3.34 mV), VSS 0.95% (5.95 mV), fed at the 273 and 294 bump points
+    power 141.7 mW (macros 116.0, clock 10.3, leakage 3.5)
+    cells 81,190, utilization 49.9%, wire 847,732 um, router violations 0
+
+Against layout-1 (first netlist, its sign-off after the ECO without metal):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout-1
+     - layout-3
+   * - setup at SS, func
+     - +10.4 ps (after threshold swaps)
+     - +11.4 ps (no swap on a setup path)
+   * - hold at FF, shift
+     - -47.4 ps at SS, 14 endpoints (scan inputs), and -9.7 ps at FF (scan outputs)
+     - -6.2 ps at FF, 3 endpoints; met at SS and TT
+   * - hold at FF, func
+     - met
+     - -1.3 ps, 2 endpoints
+   * - max slew over 320 ps
+     - 32 pins at SS
+     - 4 at SS, 4 at TT, 20 at FF
+   * - clock-pin slew at TT
+     - 60.5 ps, 3 pins
+     - 86.55 ps, 29 pins
+   * - IR drop VDD / VSS
+     - 3.97% / 4.04%
+     - 0.53% / 0.95%
+   * - routing check
+     - 2 M4 spacing violations at the stacked macros
+     - passes (the 2.16 um channel)
+   * - hold buffers at the tree
+     - about 7,750
+     - 1,419 (and 1,106 at global route)
+   * - detailed route
+     - 2 h 57 min, 40.0 GB
+     - 5 h 9 min, 42.9 GB
+
+Causes of what failed:
+
+- crossings: the configuration kept an entry for scan paths from ``reg_rdata`` and
+  ``cfg_wdata`` flops into ``scan_out``, which layout-1 needed. Since the stitching stage gates
+  every ``scan_out`` with ``scan_en``, which func holds at 0, no such crossing exists, and an
+  entry that matches nothing fails. Commit ``22a79ff`` removes it; ``signoff run --only
+  crossings`` on the same layout then passed 7 of 7 items.
+- slack: global route repaired hold to its 10 ps margin before its incremental reroute and
+  legalization, which left +3.4 ps; the detailed route took about 5 ps more. The scan-input path
+  had +11.9 ps at FF after the tree's shift-mode hold pass and lost 18 ps to routing; its
+  capture flop's leaf buffer (``clkbuf_leaf_180_clk_core_regs``, 20 loads) takes 61.5 ps at FF.
+  No stage after the tree times shift mode with the port budgets.
+- electrical: nets of 26 to 95 loads driven by BUFx5 and BUFx10 repair buffers, at OAI21 and OR
+  inputs; the slew repair's 10% margin at global route did not cover the routed wire.
+- clocks: the leaf clock nets on M2 and M3, above.
+
+None of these can be mended without new wires, and the metal ECO's router (about 40 GB) could not
+run beside this session's sign-off; they stand in ``signoff/pending``.
