@@ -233,6 +233,58 @@ foreach port [get_ports {clk_core clk_reg}] {
   insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -net [[[sta::sta_to_db_port $port] getNet] getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name [get_name $port]_port
 }
+# Leaf buffers beside their registers. The builder leaves a leaf buffer at its tree's branch
+# point, up to 50 um from registers that lie close together, and the global router gives leaf
+# nets the signal layers: their long M2 and M3 wires then took the clock pins' slew to 86 ps at
+# TT on layout-3. A leaf buffer that lies more than CTS_LEAF_OFFSET from the median of its
+# registers moves there, so that the long wire lies on the net above it, which keeps the clock
+# layers.
+proc clock_driving {inst} {
+  set output [$inst getFirstOutput]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
+}
+proc median {values} {
+  set sorted [lsort -integer $values]
+  lindex $sorted [expr {[llength $sorted] / 2}]
+}
+set limit [expr {round($::env(CTS_LEAF_OFFSET) * [$block getDbUnitsPerMicron])}]
+set moved 0
+set worst_before 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[clock_driving $inst]} {
+      set leaf 0
+      break
+    }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || ![llength $xs]} continue
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] bx by
+  set x [median $xs]
+  set y [median $ys]
+  set offset [expr {abs($x - $bx) + abs($y - $by)}]
+  set worst_before [expr {max($worst_before, $offset)}]
+  if {$offset <= $limit} continue
+  $buffer setLocation $x $y
+  incr moved
+}
+detailed_placement
+puts [format "leaf buffers moved to their registers: %d (farthest was %.1f um off)" $moved \
+  [expr {double($worst_before) / [$block getDbUnitsPerMicron]}]]
+set ::leaf_line [format "leaf buffers moved beside their registers: %d, the farthest %.1f um off" $moved \
+  [expr {double($worst_before) / [$block getDbUnitsPerMicron]}]]
+
 repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
 set_propagated_clock [all_clocks]
@@ -555,6 +607,7 @@ write_db $build/6_1_cts_tree.odb
 # Clock reports: each macro against its bank, and every clock gate with the registers behind it
 set clocks [open $build/reports/cts_clocks.txt w]
 puts $clocks $skew_line
+puts $clocks $::leaf_line
 puts $clocks [format "clock tree inputs over %s ps at the slow corner: %d" $::env(CTS_SLOW_SLEW_PS) [llength $over]]
 foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
   puts $clocks [format "  %.1f ps at %s" {*}$entry]

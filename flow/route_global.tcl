@@ -60,6 +60,18 @@ if {$::env(GRT_REPAIR)} {
   estimate_parasitics -global_routing
   record_slack $timing "after repair"
 }
+# Clock-pin slew on the global route's parasitics at the slow corner, where the tree was built:
+# leaf nets take the signal layers, so this is the first look at their wires
+set over 0
+set worst 0.0
+foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */$::env(CTS_MACRO_CLOCK_PIN)]] {
+  set slew [get_property $pin slew_max]
+  set worst [expr {max($worst, $slew)}]
+  if {$slew > $::env(CTS_SLOW_SLEW_PS)} {
+    incr over
+  }
+}
+puts $timing [format "clock pins over %s ps at the slow corner: %d, worst %.1f ps" $::env(CTS_SLOW_SLEW_PS) $over $worst]
 close $timing
 
 # ASAP7 has no antenna rules, so this must find nothing
