@@ -4,7 +4,7 @@ Clock leaf trial (leaf-1)
 Layout-3's sign-off failed the clock-pin slew at TT (86.6 ps against 60 ps on 29 pins) because the
 global router gives leaf clock nets the signal layers and the tree had left some leaf buffers up
 to 55 um from their registers (``runs/layout_3.rst``). Trial leaf-1 reruns layout-3's tree and
-global route from its placement with three changes of commit ``h-leaf`` (merged into main), and
+global route from its placement with three changes (branch ``h-leaf``, merged into main), and
 is judged at global route:
 
 - every leaf buffer whose registers' median lies more than ``CTS_LEAF_OFFSET`` (8 um) away moves
@@ -30,13 +30,13 @@ The run used 8 threads at low priority beside layout-3's sign-off.
     global route, after repair     +11.3 ps, hold +3.4 ps    +20.2 ps, hold +9.9 ps
     cells after global route       81,190              81,469
     overflow                       none                none
-    clock pins over 55 ps at SS    111, worst 122.9 ps 26, worst 100.8 ps (96.8 ps on a rerun
-      on global route parasitics                       of the global route for the list)
+    clock pins over 55 ps at SS    111, worst 122.9 ps 26, worst 96.8 ps
+      on global route parasitics
 
-The layout-3 figure of the last row comes from the same script run on layout-3's global route
-database (``/tmp`` script of this trial, not kept: it reruns ``global_route`` and
-``estimate_parasitics -global_routing`` and lists every ``CLK`` and macro ``clk`` pin over
-55 ps). Its worst pins are the bank 6 ``slot_key`` registers that failed sign-off at TT, so the
+Both figures of the last row come from ``scripts/clock_pins_grt.tcl`` (``make run
+SCRIPT=scripts/clock_pins_grt.tcl``) on each run's global route database: it reruns
+``global_route`` and ``estimate_parasitics -global_routing`` and lists every ``CLK`` and macro
+``clk`` pin over 55 ps; leaf-1's stage report itself read 28 pins, worst 100.8 ps. Its worst pins are the bank 6 ``slot_key`` registers that failed sign-off at TT, so the
 new report predicts that miss.
 
 What is left: 3 register clock pins in bank 5's return skid (96.8 and 80.2 ps), whose leaf nets
