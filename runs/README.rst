@@ -209,10 +209,33 @@ this table.
      -
      - 81,190
      -
+   * - ``layout-3``
+     - ``3aa0280``
+     - sign-off (configuration ``ef04f8e``): FAIL on hold, clock-pin slew, max slew and a stale
+       crossing entry
+     - +11.4
+     - 0
+     - -6.2 at FF (shift)
+     -
+     - 0
+     - 81,190
+     - 13,808 cells, 16,854 macros
+   * - ``leaf-1``
+     - ``3aa0280``
+     - global route, repaired: layout-3's placement, leaf clock buffers beside their registers
+     - +20.2
+     - 0
+     - +9.9 at FF
+     - 0
+     -
+     - 81,469
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
-``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``. The picture ``place.png`` is of layout-2's placement;
+``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``. The picture ``place.png`` is of layout-2's placement;
 ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
 and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
-layout-2's. ``signoff.csv`` holds the main figures of the sign-off run of layout-1, written by
-``make signoff SIGNOFF_FLAGS=--record``; sign-off's record check compares later runs with it.
+layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO. ``signoff.csv``
+holds the main figures of the sign-off run of layout-3, written by ``signoff run
+signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
+check compares later runs with it.
