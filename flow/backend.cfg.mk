@@ -20,8 +20,9 @@ CTS_SETUP_MARGIN = 30
 # Hold is repaired lightly here and finished at global route, whose parasitics are nearer the
 # routed ones. The kit's delay cells serve hold repair only.
 CTS_HOLD_MARGIN = 5
-# The shift-mode pass at the scan ports runs once, at the tree, so it keeps a margin for routing
-CTS_SHIFT_HOLD_MARGIN = 15
+# The shift-mode pass at the scan ports runs once, at the tree, so it keeps a margin for routing:
+# layout-3's scan-in path lost 18 ps from the tree to sign-off
+CTS_SHIFT_HOLD_MARGIN = 30
 CTS_HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Skew padding after the tree: window over the core clock's sinks, smallest pad worth a buffer,
 # and the delay of one pad buffer at the slow corner
@@ -36,6 +37,9 @@ CTS_PAD_BUFFER = BUFx12_ASAP7_75t_L
 GRT_CLOCK_LAYERS = M4-M7
 GRT_ADJUSTMENT = M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 GRT_REPAIR = 1
+# Rounds of repair and incremental reroute: layout-3 repaired hold to its 10 ps margin, and the
+# reroute and legalization after it left +3.4 ps
+GRT_REPAIR_ROUNDS = 2
 GRT_SETUP_MARGIN = 20
 GRT_HOLD_MARGIN = 10
 

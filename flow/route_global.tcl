@@ -50,15 +50,19 @@ proc record_slack {channel label} {
 record_slack $timing "global route"
 
 # Repair on the routed estimates. Moved and new cells are routed again incrementally.
+# The reroute and legalization after a round move the estimates, so a later round repairs what
+# they took back.
 if {$::env(GRT_REPAIR)} {
-  repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
-  repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
-  repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  record_slack $timing "after repair"
+  for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
+    repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
+    repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+    estimate_parasitics -global_routing
+    record_slack $timing [expr {$round == 1 ? "after repair" : "after repair $round"}]
+  }
 }
 # Clock-pin slew on the global route's parasitics at the slow corner, where the tree was built:
 # leaf nets take the signal layers, so this is the first look at their wires
