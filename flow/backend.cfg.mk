@@ -8,6 +8,8 @@ CTS_CLUSTER_DIAMETER = 30
 CTS_BUFFER_DISTANCE = 60
 CTS_WIRE_LENGTH = 60
 CTS_LEAF_OFFSET = 8
+# Half-perimeter over which a leaf's registers are split between copies of its buffer
+CTS_LEAF_SPAN = 30
 CTS_SLOW_SLEW_PS = 55
 CTS_UPSIZE = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CTS_WIRE_LAYER = M5
@@ -41,6 +43,10 @@ GRT_REPAIR = 1
 # reroute and legalization after it left +3.4 ps
 GRT_REPAIR_ROUNDS = 2
 GRT_SETUP_MARGIN = 20
+# Slew repaired to this share (percent) under Liberty's limits at global route. On layout-3 the
+# global route's parasitics read 264.8 ps at SS on a 40-load net where sign-off's extraction read
+# 315.0 ps at SS and 340.8 ps at FF, over the 320 ps limit: 22% more at FF
+GRT_SLEW_MARGIN = 30
 GRT_HOLD_MARGIN = 10
 
 # Detailed route, with more threads than the other stages: it runs alone and is the longest

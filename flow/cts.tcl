@@ -238,7 +238,10 @@ foreach port [get_ports {clk_core clk_reg}] {
 # nets the signal layers: their long M2 and M3 wires then took the clock pins' slew to 86 ps at
 # TT on layout-3. A leaf buffer that lies more than CTS_LEAF_OFFSET from the median of its
 # registers moves there, so that the long wire lies on the net above it, which keeps the clock
-# layers.
+# layers. A leaf whose registers spread over more than CTS_LEAF_SPAN of half-perimeter is split
+# first, by the gate clones' halving, with a copy of its buffer at each further group's median:
+# moving the buffer cannot shorten such a leaf, and bank 5's return skid kept leaves of 55 um on
+# trial leaf-1, 96.8 ps at its clock pins at SS.
 proc clock_driving {inst} {
   set output [$inst getFirstOutput]
   expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
@@ -247,43 +250,81 @@ proc median {values} {
   set sorted [lsort -integer $values]
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
-set limit [expr {round($::env(CTS_LEAF_OFFSET) * [$block getDbUnitsPerMicron])}]
+set dbu [$block getDbUnitsPerMicron]
+set limit [expr {round($::env(CTS_LEAF_OFFSET) * $dbu)}]
+set leaf_span [expr {round($::env(CTS_LEAF_SPAN) * $dbu)}]
 set moved 0
+set split 0
+set added 0
 set worst_before 0
+set widest 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set xs {}
-  set ys {}
+  set sinks {}
   set leaf 1
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[clock_driving $inst]} {
+    if {[clock_driving [$iterm getInst]]} {
       set leaf 0
       break
     }
-    lassign [$inst getLocation] x y
-    lappend xs $x
-    lappend ys $y
+    lappend sinks $iterm
   }
-  if {!$leaf || ![llength $xs]} continue
+  if {!$leaf || ![llength $sinks]} continue
   set buffer [$driver getInst]
-  lassign [$buffer getLocation] bx by
-  set x [median $xs]
-  set y [median $ys]
-  set offset [expr {abs($x - $bx) + abs($y - $by)}]
-  set worst_before [expr {max($worst_before, $offset)}]
-  if {$offset <= $limit} continue
-  $buffer setLocation $x $y
-  incr moved
+  set input [[lindex [lmap iterm [$buffer getITerms] { if {![$iterm isInputSignal]} continue; set iterm }] 0] getNet]
+  set groups [split_by_place $sinks [llength $sinks] $leaf_span]
+  if {[llength $groups] > 1} {
+    incr split
+    set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+    set widest [expr {max($widest, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  }
+  set index 0
+  foreach group $groups {
+    set x [median [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]]
+    set y [median [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]]
+    if {$index == 0} {
+      lassign [$buffer getLocation] bx by
+      set offset [expr {abs($x - $bx) + abs($y - $by)}]
+      set worst_before [expr {max($worst_before, $offset)}]
+      if {$offset > $limit} {
+        $buffer setLocation $x $y
+        incr moved
+      }
+    } else {
+      set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split_$index"]
+      set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+      $copy_net setSigType CLOCK
+      foreach iterm [$copy getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm connect $input
+        } elseif {[$iterm isOutputSignal]} {
+          $iterm connect $copy_net
+        }
+      }
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr added
+    }
+    incr index
+  }
 }
 detailed_placement
 puts [format "leaf buffers moved to their registers: %d (farthest was %.1f um off)" $moved \
-  [expr {double($worst_before) / [$block getDbUnitsPerMicron]}]]
+  [expr {double($worst_before) / $dbu}]]
 set ::leaf_line [format "leaf buffers moved beside their registers: %d, the farthest %.1f um off" $moved \
-  [expr {double($worst_before) / [$block getDbUnitsPerMicron]}]]
+  [expr {double($worst_before) / $dbu}]]
+append ::leaf_line [format "\nleaves split over %s um of half-perimeter: %d, the widest %.1f um, with %d more buffers" \
+  $::env(CTS_LEAF_SPAN) $split [expr {double($widest) / $dbu}] $added]
+puts [lindex [split $::leaf_line \n] end]
 
 repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 

@@ -54,7 +54,7 @@ record_slack $timing "global route"
 # they took back.
 if {$::env(GRT_REPAIR)} {
   for {set round 1} {$round <= $::env(GRT_REPAIR_ROUNDS)} {incr round} {
-    repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
+    repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
     repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN)
     global_route -start_incremental
