@@ -26,6 +26,13 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports scan_out*]
+# The scan inputs' hold is timed here as in shift mode: their budget's minimum counts from the
+# core clock, whose period does not enter a hold check. Their setup budget belongs to the 100 MHz
+# shift clock and stays cut. On layout-3's finished layout this reads -0.6 ps at scan_in[0], where
+# sign-off's shift mode read -6.2 ps: that mode's budgets count from another mean clock arrival,
+# so a scan input needs more than the margin here.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 1
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -86,6 +93,7 @@ if {$step eq "check"} {
   record_slack $timing "after"
   close $timing
   set_case_analysis 0 [get_ports scan_en]
+  set_false_path -from [get_ports scan_in*]
   write_sdc -no_timestamp $build/7_eco.sdc
 
   set paths $reports/eco_paths.txt
@@ -101,6 +109,12 @@ set setup_missed [expr {[sta::worst_slack -scene slow -max] < 0}]
 set hold_missed [expr {[sta::worst_slack -scene fast -min] < 0}]
 set slew_missed [expr {[sta::max_slew_violation_count] > 0}]
 set clock_over [clock_pins_over $::env(ECO_CLOCK_SLEW_PS)]
+
+# A cell that drives a clock net: a buffer or gate of the tree
+proc clock_driving {inst} {
+  set output [$inst getFirstOutput]
+  expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
+}
 
 # Another threshold flavour of the same cell, or "" if the kit has none or it is not to be used.
 # The kit's flavours share their size and pin shapes and differ only in the implant layers, so a
@@ -121,10 +135,26 @@ proc flavour {master suffix} {
   return $other
 }
 
-if {!$::env(ECO_METAL) && ($setup_missed || $slew_missed)} {
+# The cells of a set of timing paths, by name. They are gathered before any swap, since a swap
+# leaves paths found before it stale.
+proc path_cells {paths} {
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set cell [get_cells -quiet -of_objects [get_property $point pin]]
+      if {[llength $cell]} {
+        dict set names [get_full_name $cell] 1
+      }
+    }
+  }
+  dict keys $names
+}
+
+if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
   # Edits without metal: the cells of each path short of the setup margin, and the drivers of
   # nets over the slew limit, take the kit's next lower threshold flavour (RVT to LVT, LVT to
-  # SLVT). Hold is checked after.
+  # SLVT). Hold is checked after, and the cells of each path short of the hold margin then take
+  # the next higher flavour where setup allows.
   set swapped 0
   proc swap_to_low {cell} {
     upvar swapped swapped timing timing
@@ -144,14 +174,9 @@ if {!$::env(ECO_METAL) && ($setup_missed || $slew_missed)} {
   set original {}
   for {set round 0} {$round < 10 && [sta::worst_slack -scene slow -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
     set changed 0
-    foreach path [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-      foreach point [get_property $path points] {
-        set cell [get_cells -quiet -of_objects [get_property $point pin]]
-        if {[llength $cell]} {
-          incr changed [swap_to_low $cell]
-        }
-      }
+    foreach name [path_cells [find_timing_paths -path_delay max -scenes slow -slack_max $::env(ECO_SETUP_MARGIN) \
+                                -group_path_count 1000 -endpoint_path_count 1]] {
+      incr changed [swap_to_low [get_cells $name]]
     }
     if {!$changed} break
   }
@@ -172,18 +197,46 @@ if {!$::env(ECO_METAL) && ($setup_missed || $slew_missed)} {
 
   # A swapped cell on a path short of hold goes back to its own flavour
   set reverted 0
-  foreach path [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-    foreach point [get_property $path points] {
-      set cell [get_cells -quiet -of_objects [get_property $point pin]]
-      if {[llength $cell] && [dict exists $original [get_full_name $cell]]
-          && [get_property $cell ref_name] ne [dict get $original [get_full_name $cell]]} {
-        replace_cell $cell [dict get $original [get_full_name $cell]]
-        incr reverted
-      }
+  foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]] {
+    set cell [get_cells $name]
+    if {[dict exists $original $name] && [get_property $cell ref_name] ne [dict get $original $name]} {
+      replace_cell $cell [dict get $original $name]
+      incr reverted
     }
   }
   puts $timing "$reverted swapped cells on paths short of hold reverted"
   record_slack $timing "after hold check"
+
+  # Hold without metal: each data cell of a path short of the hold margin at the fast corner takes
+  # the next higher threshold flavour (SLVT to LVT, LVT to RVT), which is slower at every corner.
+  # A swap stays only if the slow corner's setup slack stays at its margin, or where it was if
+  # that was lower. Clock tree cells are left alone.
+  set raised 0
+  set kept_back 0
+  for {set round 0} {$round < 10 && [sta::worst_slack -scene fast -min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
+    set changed 0
+    foreach name [path_cells [find_timing_paths -path_delay min -scenes fast -slack_max $::env(ECO_HOLD_MARGIN) \
+                                -group_path_count 1000 -endpoint_path_count 1]] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL" || [clock_driving $inst]} continue
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set high [flavour $master [expr {[string match *_ASAP7_75t_SL $master] ? "L" : "R"}]]
+      if {$high eq ""} continue
+      set floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -scene slow -max])}]
+      replace_cell $cell $high
+      if {[sta::worst_slack -scene slow -max] < $floor} {
+        replace_cell $cell $master
+        incr kept_back
+      } else {
+        incr raised
+        incr changed
+      }
+    }
+    if {!$changed} break
+  }
+  puts $timing "$raised cells swapped to a higher threshold flavour for hold, $kept_back kept back by setup; no wire changes"
+  record_slack $timing "after hold swaps"
 } elseif {$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed || [llength $clock_over])} {
   # What each cell and net was, to find what the edits touch
   set cells {}

@@ -16,6 +16,11 @@ set ::clock_tree_built 1
 source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -to [get_ports scan_out*]
+# Scan inputs' hold as in shift mode, whose hold check does not depend on the period; their setup
+# belongs to the shift clock. The tree's shift pass alone repaired them before, and layout-3's
+# scan-in path lost 18 ps between it and sign-off.
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 1
 source $::env(PLATFORM_DIR)/setRC.tcl
