@@ -230,12 +230,45 @@ this table.
      -
      - 81,469
      -
+   * - ``layout-4``
+     - ``3aa0280``
+     - clock tree with hold repair: layout-3's placement, leaves split at 30 um (scripts ``a77dcbd``)
+     - +30.0
+     - 0
+     - +5.0 at FF; shift +28.1 at FF
+     -
+     -
+     - 80,524
+     -
+   * - ``layout-4``
+     - ``3aa0280``
+     - global route, two rounds of repair, slew margin 30%
+     - +20.1
+     - 0
+     - +10.0 at FF
+     - 0
+     -
+     - 81,932
+     -
+   * - ``drt-probe``
+     - ``3aa0280``
+     - detailed route on layout-3's global route to 30% of its first pass, with and without the
+       grid above M7: the same pace
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
-``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``. The picture ``place.png`` is of layout-2's placement;
+``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
+(with the probe). The picture ``place.png`` is of layout-2's placement;
 ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
 and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
-layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO. ``signoff.csv``
+layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; ``layout_4_congestion.png`` is
+layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage. ``signoff.csv``
 holds the main figures of the sign-off run of layout-3, written by ``signoff run
 signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.
