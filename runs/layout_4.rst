@@ -91,8 +91,8 @@ The first round's slew repair at the 30% margin found 145 pins and put 261 buffe
 setup repair then took the slow corner from -44.8 to +20.1 ps, and 312 hold buffers and the
 reroute took it back to +0.6 ps, which the second round restored (3 buffers, 220 threshold
 swaps, 4 hold buffers). Setup and hold end at their margins (20 and 10 ps). The congestion picture
-(``layout_4_congestion.png``, drawn by the global route stage) shows the demand along the spine
-between the bank rows, with the fullest tiles at the dispatch end and at the compactor end. Clock pins over 55 ps
+(``layout_4_congestion.png``, drawn by the global route stage) shows the demand in the spine band
+between the bank rows, fullest in its western half and near its east end. Clock pins over 55 ps
 at SS fell from leaf-1's 26 (worst 96.8 ps) to 23, worst 58.9 ps; the split took bank 5's wide
 leaves off the list. At TT, where the specification bounds them at 60 ps, layout-3 read about
 0.7 times its SS figures, so these pins are expected near 41 ps.
