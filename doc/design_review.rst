@@ -206,5 +206,5 @@ same way, by a reader who had the requirements, the amended plan and the design 
      - low
      - The gated groups are chosen on a trial placement of the new netlist before the freeze,
        and the FIFO entry enables start at dispatch registers.
-     - trial placement record (``runs/rtl_freeze.rst``); request slack per bank in the floorplan
+     - trial placement record (*RTL freeze*); request slack per bank in the floorplan
        note

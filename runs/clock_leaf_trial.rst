@@ -3,7 +3,7 @@ Clock leaf trial (leaf-1)
 
 Layout-3's sign-off failed the clock-pin slew at TT (86.6 ps against 60 ps on 29 pins) because the
 global router gives leaf clock nets the signal layers and the tree had left some leaf buffers up
-to 55 um from their registers (``runs/layout_3.rst``). Trial leaf-1 reruns layout-3's tree and
+to 55 um from their registers (*Layout run layout-3*). Trial leaf-1 reruns layout-3's tree and
 global route from its placement with three changes (branch ``h-leaf``, merged into main), and
 is judged at global route:
 

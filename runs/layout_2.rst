@@ -2,7 +2,7 @@ Layout run layout-2
 ===================
 
 This is the closure run on the second frozen netlist (``PROBES_IN_FLIGHT`` = 2, clock-gated wide
-registers, ``runs/rtl_freeze.rst``), from synthesis to the routed layout, with the scripts of
+registers, *RTL freeze*), from synthesis to the routed layout, with the scripts of
 commit ``3fe1330``. It ran in a separate checkout of that commit with 8 threads a stage and 10 for
 detailed routing. Each section gives what layout-1 showed, the cause we found, the fix and the
 figures after it.

@@ -2,7 +2,7 @@ Layout run layout-3
 ===================
 
 Layout-3 is layout-2 with the first grid's M5 and M6 straps and the M7 straps doubled
-(``runs/layout_2.rst``, section "Detailed route, stopped"), scripts of commit ``14afbbd``. The
+(*Layout run layout-2*, section "Detailed route, stopped"), scripts of commit ``14afbbd``. The
 netlist, the outline, the bumps and every other setting are layout-2's, so the placement came out
 the same (+19.1 ps setup at SS with ideal clocks, 75,600 cells) and the feed points too.
 
@@ -25,7 +25,7 @@ on the same placement. The estimate takes its power from the timer's default act
 twice sign-off's workload power on layout-1, where it read about twice sign-off's drop. Sign-off's
 figure for this grid is therefore expected near 1.2% on VSS, but it is not measured, and the
 estimate itself misses the 1.5% aim. If sign-off's drop misses 2%, the grid study's M5 at 0.216 um
-is the strongest of the lower-layer changes (``runs/layout_2.rst``), at the cost in routing that
+is the strongest of the lower-layer changes (*Layout run layout-2*), at the cost in routing that
 layout-2 showed.
 
 Clock tree and global route

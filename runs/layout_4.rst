@@ -3,10 +3,10 @@ Layout run layout-4
 
 Layout-4 takes layout-3's placement (same netlist, outline, grid and bumps; placement stage key
 unchanged) through a new clock tree and global route, with the fixes for layout-3's three sign-off
-misses at their causes (``runs/layout_3.rst``):
+misses at their causes (*Layout run layout-3*):
 
 - clock-pin slew: leaf buffers moved to their registers' median (commit ``ac2fc76``, trial leaf-1
-  in ``runs/clock_leaf_trial.rst``), and leaves whose registers spread over more than
+  in *Clock leaf trial (leaf-1)*), and leaves whose registers spread over more than
   ``CTS_LEAF_SPAN`` (30 um of half-perimeter) split between copies of their buffer, each at its
   group's median (commit ``883a47c``): leaf-1 had kept three bank 5 registers on leaves of 55 um,
   96.8 ps at SS;
@@ -46,7 +46,7 @@ Clock tree
     clk_core fast: 16873 register clock pins, mean 307.9 ps, from 286.7 to 353.9 ps
       1320 port registers, worst 24.2 ps off the mean
 
-The tree took 11.7 minutes and its hold step 12.3. Against layout-3's tree (``runs/layout_3.rst``,
+The tree took 11.7 minutes and its hold step 12.3. Against layout-3's tree (*Layout run layout-3*,
 the same as layout-2's):
 
 .. code-block:: text
@@ -115,10 +115,14 @@ strap and every V7 and V8 cut taken out (7,480 boxes), and stopped each at 30% o
     layout-3's run (10 threads, alone)    3 min 17 s       6 min 52 s
 
 The grid above M7 changes the router's pace by about 10% at most, within the noise of a probe
-beside another run, so it is not the cause. The layers that the router uses carry layout-3's
-doubled M5, M6 and M7 straps (``runs/layout_3.rst``), which layout-1 did not have, and layout-2,
-with denser M5 and M6 straps still, was stopped in detailed route for its pace; that remains the
-candidate, unmeasured.
+beside another run, so it is not the cause. Nor are the lower straps: layout-3 kept layout-1's M5
+and M6 straps and still took 66 minutes for its first pass against layout-1's 44 (layout-2, with
+wider M5 and denser M6 straps, took 78). What layout-2 and layout-3 share against layout-1 is the
+second-freeze netlist on a die 6.6% smaller: fewer cells, wires, vias and first-pass violations,
+but more clock nets (1,952 against 1,810), more of them with the tree's non-default rule (377
+against 240), and, on layout-3, twice layout-1's M7 straps (V6 cuts 120,232 against 64,428). Which
+of these sets the pace is not measured. Layout-4's first pass runs at layout-3's pace (3 min 17 s
+to 10%, 18 min 10 s to 40%, against 3 min 17 s and 15 min 54 s).
 
 The probe, for the record (run with ``openroad -threads 7`` and stopped by hand)::
 
