@@ -210,7 +210,7 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
   # Hold without metal: each data cell of a path short of the hold margin at the fast corner takes
   # the next higher threshold flavour (SLVT to LVT, LVT to RVT), which is slower at every corner.
   # A swap stays only if the slow corner's setup slack stays at its margin, or where it was if
-  # that was lower. Clock tree cells are left alone.
+  # that was lower, and no pin newly breaks its slew limit. Clock tree cells are left alone.
   set raised 0
   set kept_back 0
   for {set round 0} {$round < 10 && [sta::worst_slack -scene fast -min] < $::env(ECO_HOLD_MARGIN)} {incr round} {
@@ -224,8 +224,9 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
       set high [flavour $master [expr {[string match *_ASAP7_75t_SL $master] ? "L" : "R"}]]
       if {$high eq ""} continue
       set floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -scene slow -max])}]
+      set slews [sta::max_slew_violation_count]
       replace_cell $cell $high
-      if {[sta::worst_slack -scene slow -max] < $floor} {
+      if {[sta::worst_slack -scene slow -max] < $floor || [sta::max_slew_violation_count] > $slews} {
         replace_cell $cell $master
         incr kept_back
       } else {
@@ -235,7 +236,7 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
     }
     if {!$changed} break
   }
-  puts $timing "$raised cells swapped to a higher threshold flavour for hold, $kept_back kept back by setup; no wire changes"
+  puts $timing "$raised cells swapped to a higher threshold flavour for hold, $kept_back kept back by setup or slew; no wire changes"
   record_slack $timing "after hold swaps"
 } elseif {$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed || [llength $clock_over])} {
   # What each cell and net was, to find what the edits touch
