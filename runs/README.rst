@@ -250,6 +250,16 @@ this table.
      -
      - 81,932
      -
+   * - ``layout-4``
+     - ``3aa0280``
+     - detailed route, stopped after the first pass (1 h 18 min)
+     -
+     -
+     -
+     -
+     - 41,693 (router)
+     -
+     -
    * - ``drt-probe``
      - ``3aa0280``
      - detailed route on layout-3's global route to 30% of its first pass, with and without the

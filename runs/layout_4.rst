@@ -97,6 +97,30 @@ at SS fell from leaf-1's 26 (worst 96.8 ps) to 23, worst 58.9 ps; the split took
 leaves off the list. At TT, where the specification bounds them at 60 ps, layout-3 read about
 0.7 times its SS figures, so these pins are expected near 41 ps.
 
+Detailed route, stopped
+-----------------------
+
+Detailed route started from the global route on 10 threads, alone on the machine. Its first pass
+took 1 h 17 min 44 s (12 h 35 min of processor time, 40.3 GB peak) and left 41,693 violations,
+as many as layout-3's 41,716 after 1 h 6 min:
+
+.. code-block:: text
+
+    [INFO DRT-0199]   Number of violations = 41693.
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    491      0    368      0     89      0     24      0
+    Metal Spacing       83      0    816      0   3705      0    850      0    297      0     58      0      8
+    Short                0      1   2725    100   1045     46    791     43    204     21    171      4      7
+    eolKeepOut           0      0  13023      0   1356      0   1388      0    128      0     21      0     15
+    Total wire length = 852884 um.
+    Total number of vias = 1127296.
+
+At layout-3's pace for the later passes, and 17% slower as this first pass was, the route would
+have ended about six hours after its start, past the point where this session had to land its
+work, and a route cannot carry over into the next session. It was stopped after the first pass.
+Layout-4's tree and global route stand as the record above; the route, finish, ECO and sign-off
+are to be run again from them.
+
 Time of detailed route: a probe
 -------------------------------
 
