@@ -148,11 +148,28 @@ against 240), and, on layout-3, twice layout-1's M7 straps (V6 cuts 120,232 agai
 of these sets the pace is not measured. Layout-4's first pass runs at layout-3's pace (3 min 17 s
 to 10%, 18 min 10 s to 40%, against 3 min 17 s and 15 min 54 s).
 
+A second series ran alone on 14 threads, on layout-1's and layout-4's global routes and on
+layout-4's with the tree's non-default rules taken off its 392 clock nets:
+
+.. code-block:: text
+
+                                 pin access   10%       20%       30%       left at 30%   memory at 30%
+    layout-1                     6 min 25 s   2 min 11  4 min 17  6 min 33  9,904         28.9 GB
+    layout-4                     5 min 10 s   2 min 26  5 min 41  8 min 17  9,158         32.1 GB
+    layout-4, no clock NDR       5 min 41 s   2 min 36  5 min 6   7 min 43  7,725         32.1 GB
+
+On this machine today layout-4 takes 1.26 times layout-1's time to 30% of the first pass, so the
+gap is in the design, not in the host of the earlier runs. The clock nets' non-default rule costs
+about 7% there. Layout-3's first pass lost most of its time after 60% (its last four tenths took
+39 minutes against layout-1's 22), which these probes do not reach. Memory grows little with the
+thread count (32.1 GB at 30% on 14 threads against layout-3's 30.6 GB on 10).
+
 The probe, for the record (run with ``openroad -threads 7`` and stopped by hand)::
 
     read_db layout-3/6_2_route_global.odb
     read_guides layout-3/6_2_route.guide
     # with PROBE_STRIP: odb::dbSBox_destroy on every supply box on M8 or M9 and every
     # supply via whose bottom layer is M7 or M8
+    # with PROBE_NDR_OFF: $net setNonDefaultRule NULL on every net that has one
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -droute_end_iter 1 -verbose 1
