@@ -164,6 +164,34 @@ about 7% there. Layout-3's first pass lost most of its time after 60% (its last 
 39 minutes against layout-1's 22), which these probes do not reach. Memory grows little with the
 thread count (32.1 GB at 30% on 14 threads against layout-3's 30.6 GB on 10).
 
+Global-route adjustments
+------------------------
+
+Most of the first pass's violations lie on M2 and M3 (23,400 and 10,400 of layout-4's 41,693),
+so trial ``adj`` reran layout-4's global route from its tree with ``GRT_ADJUSTMENT`` raised on
+those layers (M2 0.40 to 0.60, M3 0.30 to 0.45, the rest at 0.25) and was probed in the same way:
+
+.. code-block:: text
+
+                                 layout-4                  adj
+    M2, M3 demand                292,823, 493,093          205,722, 423,717
+    M4, M5, M6, M7 demand        284,827, 174,919,         342,786, 254,027,
+                                 213,780, 9,021            241,323, 25,759
+    overflow                     none                      none, after 10 extra iterations
+    wire length                  1,028,952 um              1,050,076 um
+    before repair                -55.3 ps, hold -12.9 ps   -94.9 ps, hold -29.4 ps
+    after repair 2               +20.1 ps, hold +10.0 ps   +19.7 ps, hold +10.0 ps
+    cells                        81,932                    82,193
+    clock pins over 55 ps, SS    23, worst 58.9 ps         25, worst 62.8 ps
+    global route time            44.7 min                  48.2 min
+    pass 1 at 10%, 20%, 30%      2:26, 5:41, 8:17          2:08, 4:38, 7:01
+    left at 30%                  9,158                     8,110
+
+The trial reached 30% of the first pass 15% sooner with 11% fewer violations, at layout-1's pace,
+and global route still met its margins, so the flow takes these adjustments from commit
+``4ce5d2c`` on. The whole route's time is not measured: the probe stops at 30%, and layout-3 lost
+most of its time later in the pass.
+
 The probe, for the record (run with ``openroad -threads 7`` and stopped by hand)::
 
     read_db layout-3/6_2_route_global.odb
