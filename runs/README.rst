@@ -260,6 +260,17 @@ this table.
      - 41,693 (router)
      -
      -
+   * - ``adj``
+     - ``3aa0280``
+     - global route from layout-4's tree, M2 and M3 adjustments 0.60 and 0.45; detailed route
+       probed to 30% of its first pass
+     - +19.7
+     - 0
+     - +10.0 at FF
+     - 0
+     - 8,110 at 30% (router)
+     - 82,193
+     -
    * - ``drt-probe``
      - ``3aa0280``
      - detailed route on layout-3's global route to 30% of its first pass, with and without the

@@ -189,7 +189,7 @@ those layers (M2 0.40 to 0.60, M3 0.30 to 0.45, the rest at 0.25) and was probed
 
 The trial reached 30% of the first pass 15% sooner with 11% fewer violations, at layout-1's pace,
 and global route still met its margins, so the flow takes these adjustments from commit
-``4ce5d2c`` on. The whole route's time is not measured: the probe stops at 30%, and layout-3 lost
+``209ef6b`` on. The whole route's time is not measured: the probe stops at 30%, and layout-3 lost
 most of its time later in the pass.
 
 The probe, for the record (run with ``openroad -threads 7`` and stopped by hand)::
