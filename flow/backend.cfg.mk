@@ -52,7 +52,7 @@ GRT_SLEW_MARGIN = 30
 GRT_HOLD_MARGIN = 10
 
 # Detailed route, with more threads than the other stages: it runs alone and is the longest
-DRT_THREADS = 12
+DRT_THREADS = 14
 DRT_END_ITERATION = 64
 
 # Finish: plain fill of each threshold flavour, since decap cells added after routing can break
