@@ -282,14 +282,67 @@ this table.
      -
      -
      -
+   * - ``layout-5``
+     - ``3aa0280``
+     - placement at density 0.45 (scripts ``2d554dc``)
+     - +17.3
+     - 0
+     - 39.8 (ideal clocks)
+     -
+     -
+     - 76,681
+     - 29,966 (48%)
+   * - ``layout-5``
+     - ``3aa0280``
+     - clock tree with hold repair, leaves split at 30 um
+     - +10.4
+     - 0
+     - +4.9 at FF; shift +27.8 at FF
+     -
+     -
+     - 82,746
+     -
+   * - ``layout-5``
+     - ``3aa0280``
+     - global route, two rounds of repair
+     - +20.1
+     - 0
+     - +10.0 at FF
+     - 0
+     -
+     - 84,155
+     -
+   * - ``layout-5``
+     - ``3aa0280``
+     - detailed route on 14 threads (``57678ce``), stopped after the first pass (58 min)
+     -
+     -
+     -
+     -
+     - 32,557 (router)
+     -
+     -
+   * - ``drt-probe-5``
+     - ``3aa0280``
+     - detailed route on layout-5's global route to 30% of its first pass, with and without the
+       grid's M2 to M5 stacks: 9% faster without them
+     -
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
 ``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
-(with the probe). The picture ``place.png`` is of layout-2's placement;
+(with the probe), ``layout_5.rst`` (with the probes). The picture ``place.png`` is of layout-2's placement;
 ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
 and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
 layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; ``layout_4_congestion.png`` is
-layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage. ``signoff.csv``
+layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage;
+``layout_5_place.png`` and ``layout_5_congestion.png`` are layout-5's placement (drawn by
+``flow/place_image.py`` in the placement stage) and global route congestion. ``signoff.csv``
 holds the main figures of the sign-off run of layout-3, written by ``signoff run
 signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.
