@@ -59,11 +59,10 @@ SCAN_CHAINS = 16
 SCAN_LOCKUP = DLLx1_ASAP7_75t_L
 SCAN_BAND = 20
 
-# Placement. The target density spreads the cells over the free core (about 29% of it after
-# placement, 32% after routing repair): at 0.60, layout-4's cells sat at 0.54 to 0.61 in the
-# fullest quarter of 10 um bins while a quarter of the free bins stayed under 3%, and the detailed
-# router's first pass, mostly M2 end-of-line and spacing fixes among dense pins, took 78 minutes
-PLACE_DENSITY = 0.45
+# Placement. At 0.45 in place of 0.60 (layout-5) the cells spread over the free core, but the
+# detailed router's first pass took 21% more processor time than at 0.60 with the same global
+# route settings (trial adj), over 14% more wire, though it left 10% fewer violations
+PLACE_DENSITY = 0.60
 PLACE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_*
 PLACE_REPAIR_TIMING = 1
 # Setup margins by stage come from layout-1's losses: 63 ps from the tree's estimate to global
