@@ -184,7 +184,43 @@ global route could be routed in the same way (below):
     peak memory          40.3 GB                  41.9 GB
 
 The first pass did the same work (3.5% more processor time, with 15% more wire) and left 22%
-fewer violations, 37% fewer on M3. The later passes reroute every net again (layout-3's second,
+fewer violations, 37% fewer on M3. Layout-4 ran without the adjustments of trial adj, so trial
+adj's global route (layout-4's placement at 0.60 and tree, the same adjustments and repair as
+layout-5) was then routed in the same way on 14 threads, alone (with the probe script and no
+iteration limit):
+
+.. code-block:: text
+
+                         trial adj (0.60)         layout-5 (0.45)
+    pin access           5 min 39 s               3 min 19 s
+    first pass           48 min 12 s              58 min 21 s
+      processor time     10 h 43 min              13 h 1 min (+21%)
+      10% .. 100%        1:57 4:36 7:30 12:48     2:31 5:12 8:56 14:37
+                         16:54 23:21 30:30 35:12  18:54 26:56 34:44 40:48
+                         42:54 48:06              50:22 58:15
+    violations after it  36,287                   32,557 (-10%)
+      on M2, M3          19,581, 8,173            18,538, 6,572
+    wire, vias           861,431 um, 1,106,430    978,983 um, 1,108,348
+    peak memory          41.9 GB                  41.9 GB
+
+The lower density left 10% fewer violations but cost 21% more processor time, with 14% more wire,
+and the passes after the first reroute every net again. The router's time follows its routing
+work more than the pins' local density, so the flow keeps 0.60 (commit ``42d2cbb``), and the M2
+and M3 adjustments, which took the first pass from layout-4's 12 h 35 min of processor time to
+trial adj's 10 h 43 min (-15%), stand as the gain. At layout-3's ratio of the whole route to its
+first pass (5 h 9 min to 1 h 6 min), trial adj's route would take about 3 h 45 min on 14 threads;
+the route of trial adj continued into its second pass (below).
+
+Second pass of trial adj, and the router's memory
+-------------------------------------------------
+
+The second pass reached 10% and 20% at 6:47 and 15:51 (about 80 minutes for the pass at that
+pace, against 48 for the first), with 41.2 and 42.2 GB. CI of commit ``42d2cbb`` was then started
+beside it, and the kernel stopped the router for want of memory when it held 44.4 GB
+(``Out of memory: Killed process ... openroad.bin ... anon-rss:44424836kB``). Layout-3's route on
+10 threads peaked at 42.9 GB in the same pass; the first pass here peaked 1.6 GB over layout-4's
+on 10 threads. On this 47 GB machine a route on 14 threads therefore leaves no room for anything
+beside it, and may not fit alone. The later passes reroute every net again (layout-3's second,
 third and fourth passes took 1 h 38 min, 1 h 11 min and 58 min on 10 threads, each at full load,
 *Layout run layout-3*), so their time follows the routing work more than the violation count.
 The 30% mark came 13% sooner in this run than in the probe of the same database above (8:56
