@@ -53,6 +53,11 @@ GRT_HOLD_MARGIN = 10
 
 # Detailed route, with more threads than the other stages: it runs alone and is the longest
 DRT_THREADS = 14
+# The router runs under jemalloc (apt package libjemalloc2). Under glibc's allocator it kept the
+# memory of finished tiles: on trial adj's global route it held 32.4 GB at 30% of its first pass
+# and was stopped for want of memory at 44.4 GB in its second; under jemalloc it held 10.4 GB at
+# 30%, at the same pace and with the same violations (*Layout run layout-5*)
+DRT_ALLOCATOR = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 DRT_END_ITERATION = 64
 
 # Finish: plain fill of each threshold flavour, since decap cells added after routing can break

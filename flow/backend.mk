@@ -58,7 +58,8 @@ $(GRT_DONE): $(CTS_DONE)
 	@rm -f $(STAMPS)/route_global.* && touch $@
 
 $(ROUTE_DONE): $(GRT_DONE)
-	$(call stage,route_detail,6_3_route)
+	@test -f $(DRT_ALLOCATOR) || { echo "route: $(DRT_ALLOCATOR) is missing (apt package libjemalloc2)"; exit 1; }
+	export LD_PRELOAD=$(DRT_ALLOCATOR); $(call stage,route_detail,6_3_route)
 	@rm -f $(STAMPS)/route.* && touch $@
 
 # The technology's LEF paths count from the DEF's folder. A DEF streamed from another folder
@@ -91,7 +92,8 @@ ECO_SESSIONS := 7_1_eco 7_2_eco_route 7_3_eco_check
 
 $(ECO_DONE): $(FINISH_DONE) | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	export ECO_STEP=edit; $(call measured,eco,7_1_eco)
-	$(call measured,eco_route,7_2_eco_route)
+	@test -f $(DRT_ALLOCATOR) || { echo "eco: $(DRT_ALLOCATOR) is missing (apt package libjemalloc2)"; exit 1; }
+	export LD_PRELOAD=$(DRT_ALLOCATOR); $(call measured,eco_route,7_2_eco_route)
 	export ECO_STEP=check; $(call measured,eco,7_3_eco_check)
 	awk '/ s$$/ {time += $$1} / kB peak$$/ && $$1 > peak {peak = $$1} END {printf "%.2f s\n%d kB peak\n", time, peak}' \
 	  $(foreach session,$(ECO_SESSIONS),$(BUILD)/logs/$(session).time) > $(BUILD)/logs/7_eco.time
