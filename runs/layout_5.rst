@@ -220,7 +220,24 @@ beside it, and the kernel stopped the router for want of memory when it held 44.
 (``Out of memory: Killed process ... openroad.bin ... anon-rss:44424836kB``). Layout-3's route on
 10 threads peaked at 42.9 GB in the same pass; the first pass here peaked 1.6 GB over layout-4's
 on 10 threads. On this 47 GB machine a route on 14 threads therefore leaves no room for anything
-beside it, and may not fit alone. The later passes reroute every net again (layout-3's second,
+beside it, and may not fit alone.
+
+The memory rises with each tenth of the first pass and stays, though each tile's worker ends
+with its tile, which points at the allocator keeping freed memory rather than at the router's
+data. Two probes of trial adj's global route on 14 threads (``drt_probe5.tcl``, stopped at 30%):
+
+.. code-block:: text
+
+                                 pin access       10%               20%               30%
+    glibc (the route above)      5 min 39 s       1:57, 15.6 GB     4:36, 26.7 GB     7:30, 32.4 GB
+    glibc, MALLOC_ARENA_MAX=1    over 14 min, stopped in pin access (threads wait on one arena)
+    jemalloc (LD_PRELOAD)        3 min 5 s        1:56, 14.9 GB     4:32, 25.1 GB     7:42, 10.4 GB
+
+Under jemalloc the router reached 30% at the same pace with the same 8,110 violations, and gave
+back the memory of finished tiles: 10.4 GB at 30% against 32.4 GB. The memory within a tenth (25
+GB at 20%) is about the same, so the peak of a whole route under jemalloc is not known from the
+probe. The flow runs detailed route and the ECO's router under jemalloc from commit ``bd5eb55``
+(``DRT_ALLOCATOR``; the stage stops with a message when the library is missing). The later passes reroute every net again (layout-3's second,
 third and fourth passes took 1 h 38 min, 1 h 11 min and 58 min on 10 threads, each at full load,
 *Layout run layout-3*), so their time follows the routing work more than the violation count.
 The 30% mark came 13% sooner in this run than in the probe of the same database above (8:56
