@@ -333,6 +333,28 @@ this table.
      -
      -
      -
+   * - ``adj``
+     - ``3aa0280``
+     - detailed route on 14 threads: first pass 48 min (36,287 violations); stopped for want of
+       memory at 44.4 GB in the second pass, with CI beside it
+     -
+     -
+     -
+     -
+     - 36,287 (router)
+     -
+     -
+   * - ``drt-alloc``
+     - ``3aa0280``
+     - detailed route on trial adj's global route to 30% of its first pass under jemalloc: 10.4 GB
+       against 32.4 GB under glibc, the same pace
+     -
+     -
+     -
+     -
+     - 8,110 at 30% (router)
+     -
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
 ``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
