@@ -256,3 +256,21 @@ The probes, for the record::
     set_thread_count 14
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -droute_end_iter 1 -verbose 1
+
+The flow's own route stage under jemalloc (commit ``60fd1b7``, 14 threads, trial adj's global
+route, with CI beside it for its first hour) was started at the end of the session only to read
+its memory, and stopped there at 60% of its first pass:
+
+.. code-block:: text
+
+    first pass    10%      20%      30%      40%      50%      60%
+    elapsed       2:24     5:06     7:31     12:07    15:56    21:06
+    memory, GB    14.4     24.7     10.0     21.2     32.0     17.2
+    glibc run     1:57     4:36     7:30     12:48    16:54    23:21
+    memory, GB    15.6     26.7     32.4     32.3     34.5     35.8
+
+Under jemalloc the memory falls back each time the router counts its violations; the highest
+seen was 32.0 GB (31.0 GB used on the machine by the minute's sample), against 35.8 GB at the same
+point and 41.9 GB at the end of the pass under glibc. The peak of the later passes is not
+measured.
+
