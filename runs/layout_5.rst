@@ -257,8 +257,8 @@ The probes, for the record::
     set_routing_layers -signal M2-M7 -clock M4-M7
     detailed_route -droute_end_iter 1 -verbose 1
 
-The flow's own route stage under jemalloc (commit ``60fd1b7``, 14 threads, trial adj's global
-route, with CI beside it for its first hour) was started at the end of the session only to read
+The flow's own route stage under jemalloc (commit ``bd5eb55``, 14 threads, trial adj's global
+route, with CI beside it for most of the run) was started at the end of the session only to read
 its memory, and stopped there at 60% of its first pass:
 
 .. code-block:: text
