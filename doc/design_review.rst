@@ -177,9 +177,10 @@ same way, by a reader who had the requirements, the amended plan and the design 
      - A hold pass of the flow's own after the tree's hold repair, with the shift clocks,
        ``scan_en`` free, the scan ports' budgets, and hold kept on SI pins, lockup latches and
        ``scan_out`` across the clocks.
-     - signoff timing, shift mode at SS, TT and FF on layout-3: met at SS and TT, -6.2 ps at FF on
-       3 scan-input paths after routing (listed in ``signoff/pending``); func slack the same
-       before and after the pass in the clock tree report of layout-2 (layout-3's tree is the same)
+     - signoff timing, shift mode at SS, TT and FF on layout-6: every scan-input and ``scan_out``
+       path met; shift hold misses only at FF inside bank 6 (-7.1 ps, 2 endpoints, the func miss
+       listed in ``signoff/pending``), after layout-3's -6.2 ps at 3 scan inputs; func slack the
+       same before and after the pass in the clock tree report of layout-2
    * - 19
      - M8 straps are at most 2.0 um wide (the LEF's maximum width and the deck's M8.W.5 and
        M9.W.5), so widening the 1.6 um straps cuts their resistance by 20% at most and leaves
@@ -189,15 +190,16 @@ same way, by a reader who had the requirements, the amended plan and the design 
      - More M8 and M9 straps at a finer pitch, none wider than 2.0 um, and each bump modelled by
        points over its pad on the straps beneath it. The drop estimate is compared once with
        sign-off's figure on the same layout.
-     - ``make drop`` on layout-2's and layout-3's placements; signoff ir (0.53% VDD, 0.95% VSS) and
-       drc (pass) on layout-3
+     - ``make drop`` on layout-2's and layout-3's placements; signoff ir (0.49% VDD, 0.99% VSS) and
+       drc (pass) on layout-6, and on layout-3 (0.53%, 0.95%)
    * - 20
      - A ``scan_en`` gate on ``scan_out`` written in the RTL is folded away: the RTL ties
        ``scan_out`` to 0 and stitching connects each port straight to its chain's last flop, so
        the final netlist still shows an unknown ``scan_out`` after reset.
      - medium
      - The stitching stage puts an AND with ``scan_en`` on every ``scan_out``.
-     - four-state reset simulation of layout-3's final netlist (own check ``reset_xsim``)
+     - four-state reset simulation of layout-6's final netlist (own check ``reset_xsim``, pass),
+       as on layout-3
    * - 21
      - The choice of gated register groups was to follow placement, after the freeze fixes the
        outline. Removing a group whose enable misses (bank 3's request slack was 26.4 ps on
@@ -207,4 +209,4 @@ same way, by a reader who had the requirements, the amended plan and the design 
      - The gated groups are chosen on a trial placement of the new netlist before the freeze,
        and the FIFO entry enables start at dispatch registers.
      - trial placement record (*RTL freeze*); request slack per bank in the floorplan
-       note
+       note of layout-6 (29.6 ps or more at SS)

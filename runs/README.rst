@@ -356,15 +356,48 @@ this table.
      -
      -
 
+   * - ``layout-6``
+     - ``3aa0280``
+     - detailed route of trial adj's global route by the flow of ``cf2ced0`` (14 threads, jemalloc):
+       4 h 6 min, 38.5 GB, no violation
+     -
+     -
+     -
+     -
+     - 0 (router)
+     -
+     -
+   * - ``layout-6``
+     - ``3aa0280``
+     - finish (SS and FF of its extraction)
+     - +26.0
+     - 0
+     - -7.1 at FF
+     -
+     -
+     -
+     -
+   * - ``layout-6``
+     - ``3aa0280``
+     - ECO without metal (4 hold swaps), then sign-off: SIGNOFF FAIL on hold at FF only
+     - +26.0
+     - 0
+     - -7.1 at FF, 5 endpoints
+     -
+     - passes
+     - 82,193
+     -
+
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
 ``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
-(with the probe), ``layout_5.rst`` (with the probes). The picture ``place.png`` is of layout-2's placement;
+(with the probe), ``layout_5.rst`` (with the probes), ``layout_6.rst``. The picture ``place.png`` is of layout-2's placement;
 ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
 and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
 layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; ``layout_4_congestion.png`` is
 layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage;
 ``layout_5_place.png`` and ``layout_5_congestion.png`` are layout-5's placement (drawn by
-``flow/place_image.py`` in the placement stage) and global route congestion. ``signoff.csv``
-holds the main figures of the sign-off run of layout-3, written by ``signoff run
+``flow/place_image.py`` in the placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's routed layout after its ECO,
+reduced from the flow's picture. ``signoff.csv``
+holds the main figures of the sign-off run of layout-6, written by ``signoff run
 signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.
