@@ -72,7 +72,10 @@ ECO_DRT_THREADS = 8
 # changed nets in a session of its own. Its first three passes still visit every tile and hold
 # each tile's existing wires, so on layout-1 that router alone grew to 37 GB at 20% of its first
 # pass with 6 threads, about as much as the detailed route stage needs with 10.
-ECO_METAL = 0
+# Layout-6 missed hold at FF by 7.1 ps on paths of RVT cells, the kit's highest threshold, where
+# swaps can add no delay (*Layout run layout-6*): the ECO inserts hold buffers, with its router
+# under jemalloc in a session of its own.
+ECO_METAL = 1
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
