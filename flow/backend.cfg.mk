@@ -67,6 +67,8 @@ FINISH_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R 
 
 # ECO on the finished database
 ECO_DRT_THREADS = 8
+# Router sessions at most, each after one that stopped on pins without an access point
+ECO_ROUTE_ATTEMPTS = 4
 # 0: edits that keep every wire (threshold flavour swaps), with no reroute. 1: repair with new
 # and resized cells, legalized and globally routed beside the timer, then a detailed route of the
 # changed nets in a session of its own. Its first three passes still visit every tile and hold

@@ -86,17 +86,33 @@ $(FINISH_DONE): $(ROUTE_DONE) | $(FAST_LIB_FILES) $(BUILD)/objects/klayout.lyt
 
 # The ECO edits and times in one session and routes in another, since its router ran out of the
 # machine's memory beside the timer. Each session's time file also gives its peak memory, and
-# 7_eco.time the stage's total time and largest peak.
+# 7_eco.time the stage's total time and largest peak. The router can stop with DRT-1231 on a pin
+# of a net that the edit did not touch (on layout-6, a scan enable pin in bank 0, 6 minutes into
+# its first pass), since the existing wire reaches the pin where pin access no longer puts an
+# access point. Such a net loses its wires too and the router runs again, each attempt's log kept
+# as 7_2_eco_route_N.log.
 measured = /usr/bin/time -f '%e s\n%M kB peak' -o $(BUILD)/logs/$(2).time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log
 ECO_SESSIONS := 7_1_eco 7_2_eco_route 7_3_eco_check
 
 $(ECO_DONE): $(FINISH_DONE) | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	export ECO_STEP=edit; $(call measured,eco,7_1_eco)
 	@test -f $(DRT_ALLOCATOR) || { echo "eco: $(DRT_ALLOCATOR) is missing (apt package libjemalloc2)"; exit 1; }
-	export LD_PRELOAD=$(DRT_ALLOCATOR); $(call measured,eco_route,7_2_eco_route)
+	rm -f $(BUILD)/reports/eco_access_pins.txt $(BUILD)/logs/7_2_eco_route_*
+	export LD_PRELOAD=$(DRT_ALLOCATOR); \
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  if $(call measured,eco_route,7_2_eco_route); then break; fi; \
+	  mv $(BUILD)/logs/7_2_eco_route.log $(BUILD)/logs/7_2_eco_route_$$attempt.log; \
+	  mv $(BUILD)/logs/7_2_eco_route.time $(BUILD)/logs/7_2_eco_route_$$attempt.time; \
+	  pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $(BUILD)/logs/7_2_eco_route_$$attempt.log); \
+	  if [ -z "$$pins" ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then \
+	    echo "eco: the router failed in attempt $$attempt ($(BUILD)/logs/7_2_eco_route_$$attempt.log)"; exit 1; fi; \
+	  echo "$$pins" >> $(BUILD)/reports/eco_access_pins.txt; \
+	  echo "eco: attempt $$attempt stopped on pins without an access point; their nets lose their wires:"; echo "$$pins"; \
+	done
 	export ECO_STEP=check; $(call measured,eco,7_3_eco_check)
 	awk '/ s$$/ {time += $$1} / kB peak$$/ && $$1 > peak {peak = $$1} END {printf "%.2f s\n%d kB peak\n", time, peak}' \
-	  $(foreach session,$(ECO_SESSIONS),$(BUILD)/logs/$(session).time) > $(BUILD)/logs/7_eco.time
+	  $(foreach session,$(ECO_SESSIONS),$(BUILD)/logs/$(session).time) $(wildcard $(BUILD)/logs/7_2_eco_route_*.time) \
+	  > $(BUILD)/logs/7_eco.time
 	$(call publish,7_eco)
 	@rm -f $(STAMPS)/eco.* && touch $@
 

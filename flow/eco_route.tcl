@@ -8,6 +8,32 @@ read_db $build/7_1_eco.odb
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(ROUTING_LAYER_MIN)-$::env(ROUTING_LAYER_MAX) -clock $::env(GRT_CLOCK_LAYERS)
 
+# Pins on which an earlier attempt of this stage stopped without an access point (DRT-1231), one a
+# line as the router named them: their nets lose their wires, and the router then chooses their
+# access anew
+set access $reports/eco_access_pins.txt
+if {[file exists $access]} {
+  set stream [open $access]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $names {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      error "no instance for the pin $name in $access"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "no connected pin $name in $access"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "[$net getName] loses its wires: pin $name had no access point"
+  }
+}
+
 # Signal nets that the edit step left without wires. The router's first passes keep every
 # existing wire and route only these, along the guides that the database carries.
 set unrouted 0
