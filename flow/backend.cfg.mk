@@ -74,12 +74,24 @@ ECO_ROUTE_ATTEMPTS = 4
 # changed nets in a session of its own. Its first three passes still visit every tile and hold
 # each tile's existing wires, so on layout-1 that router alone grew to 37 GB at 20% of its first
 # pass with 6 threads, about as much as the detailed route stage needs with 10.
-# Layout-6 missed hold at FF by 7.1 ps on paths of RVT cells, the kit's highest threshold, where
-# swaps can add no delay (*Layout run layout-6*): the ECO inserts hold buffers, with its router
-# under jemalloc in a session of its own.
-ECO_METAL = 1
+# On layout-6 the metal ECO (8 hold buffers, 18 nets) did not converge: its router's first pass
+# visits every tile (about 100 min on 8 threads), two attempts stopped on scan enable pins
+# without an access point (DRT-1231), and the second had 857 violations at 70% of its first
+# pass. Layout-6's hold misses are mended without metal, by threshold swaps of clock buffers
+# (*Layout run layout-6*).
+ECO_METAL = 0
 ECO_SETUP_MARGIN = 5
 ECO_HOLD_MARGIN = 5
+# An input port's hold budget counts from the register nearest the mean clock arrival, which each
+# session picks again from its own extraction and corners: sign-off picks it one corner at a
+# time, the ECO at all three corners at once. For in_data[49] on layout-6 the ECO (then picking
+# before its extraction was read) took a reference whose early latency at FF is 285.4 ps,
+# sign-off one at 278.8 ps and a session with the fast corner alone (also before extraction)
+# one at 272.8 ps, so the ECO read +5.5 ps where sign-off read -1.0 ps. Port paths are
+# therefore held to a wider margin.
+ECO_PORT_HOLD_MARGIN = 15
+# Paths taken in turn by the clock-skew step of the ECO without metal
+ECO_SKEW_ROUNDS = 40
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # Slew and capacitance repaired to this share (percent) under Liberty's limits, and clock pins
 # taken under this slew (ps) at the typical corner, against the specification's 60
