@@ -92,7 +92,6 @@ $(FINISH_DONE): $(ROUTE_DONE) | $(FAST_LIB_FILES) $(BUILD)/objects/klayout.lyt
 # access point. Such a net loses its wires too and the router runs again, each attempt's log kept
 # as 7_2_eco_route_N.log.
 measured = /usr/bin/time -f '%e s\n%M kB peak' -o $(BUILD)/logs/$(2).time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(2).log
-ECO_SESSIONS := 7_1_eco 7_2_eco_route 7_3_eco_check
 
 $(ECO_DONE): $(FINISH_DONE) | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	export ECO_STEP=edit; $(call measured,eco,7_1_eco)
@@ -111,7 +110,7 @@ $(ECO_DONE): $(FINISH_DONE) | $(FAST_LIB_FILES) $(TYPICAL_LIB_FILES)
 	done
 	export ECO_STEP=check; $(call measured,eco,7_3_eco_check)
 	awk '/ s$$/ {time += $$1} / kB peak$$/ && $$1 > peak {peak = $$1} END {printf "%.2f s\n%d kB peak\n", time, peak}' \
-	  $(foreach session,$(ECO_SESSIONS),$(BUILD)/logs/$(session).time) $(wildcard $(BUILD)/logs/7_2_eco_route_*.time) \
+	  $(BUILD)/logs/7_1_eco.time $(BUILD)/logs/7_2_eco_route*.time $(BUILD)/logs/7_3_eco_check.time \
 	  > $(BUILD)/logs/7_eco.time
 	$(call publish,7_eco)
 	@rm -f $(STAMPS)/eco.* && touch $@
