@@ -177,10 +177,10 @@ same way, by a reader who had the requirements, the amended plan and the design 
      - A hold pass of the flow's own after the tree's hold repair, with the shift clocks,
        ``scan_en`` free, the scan ports' budgets, and hold kept on SI pins, lockup latches and
        ``scan_out`` across the clocks.
-     - signoff timing, shift mode at SS, TT and FF on layout-6: every scan-input and ``scan_out``
-       path met; shift hold misses only at FF inside bank 6 (-7.1 ps, 2 endpoints, the func miss
-       listed in ``signoff/pending``), after layout-3's -6.2 ps at 3 scan inputs; func slack the
-       same before and after the pass in the clock tree report of layout-2
+     - signoff timing, shift mode at SS, TT and FF on layout-6 after its ECO: every path met
+       (hold at FF +1.4 ps inside bank 6, ``scan_out`` +24.6 ps), after layout-3's -6.2 ps at 3
+       scan inputs; func slack the same before and after the pass in the clock tree report of
+       layout-2
    * - 19
      - M8 straps are at most 2.0 um wide (the LEF's maximum width and the deck's M8.W.5 and
        M9.W.5), so widening the 1.6 um straps cuts their resistance by 20% at most and leaves

@@ -387,6 +387,27 @@ this table.
      - passes
      - 82,193
      -
+   * - ``layout-6``
+     - ``3aa0280``
+     - metal ECO (``901bf9f``, ``475cf78``): 8 hold buffers, router stopped after two attempts ended
+       on DRT-1231 at scan enable pins (35 and 80 min, 38.3 GB)
+     -
+     -
+     - +5.1 at FF (the ECO's own timing)
+     -
+     - 857 (router, at 70% of its first pass)
+     - 82,201
+     -
+   * - ``layout-6``
+     - ``3aa0280``
+     - ECO by clock skew (``eba27bd``: 16 clock buffers, 23 data cells), then sign-off: SIGNOFF PASS
+     - +26.0
+     - 0
+     - +1.4 at FF
+     -
+     - passes
+     - 82,193
+     -
 
 Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
 ``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
@@ -397,7 +418,7 @@ layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; `
 layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage;
 ``layout_5_place.png`` and ``layout_5_congestion.png`` are layout-5's placement (drawn by
 ``flow/place_image.py`` in the placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's routed layout after its ECO,
-reduced from the flow's picture. ``signoff.csv``
+reduced from the flow's picture (the ECOs after it changed no wire). ``signoff.csv``
 holds the main figures of the sign-off run of layout-6, written by ``signoff run
 signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.

@@ -7,7 +7,9 @@ density 0.60 and its clock tree, then global route with the M2 and M3 adjustment
 two rounds of repair and a 30% slew margin. Those stages were reused by key, since their keys at
 commit ``cf2ced0`` are the ones trial adj ran under (global route ``b51b6e5b2734283d``). Detailed
 route, finish, ECO, views and sign-off ran from the scripts of commit ``cf2ced0``: detailed route
-on 14 threads under jemalloc, alone on the machine.
+on 14 threads under jemalloc, alone on the machine. That first sign-off missed hold at FF. The
+metal ECO was then tried and stopped, and the ECO by clock skew of commit ``eba27bd`` mended the
+misses without new wires; the second sign-off, on that ECO's database, passes.
 
 Detailed route
 --------------
@@ -72,8 +74,8 @@ threshold, so hold stayed at -7.1 ps (-13.4 ps in all by the ECO's count against
 58 ps at TT in the ECO's report. Mending hold needs delay on the data paths, that is the metal
 ECO (``ECO_METAL = 1``), which has not run on this die under jemalloc.
 
-Sign-off
---------
+First sign-off
+--------------
 
 ``signoff run signoff/hje.toml -j 12 --record`` on the ECO's database and GDS (sign-off 1.6d,
 configuration of commit ``cf2ced0``, with ``signoff/pending`` emptied for the run so that every
@@ -122,6 +124,124 @@ random-start run (both resets, four random starts), the SLVT share (1,324 of 82,
 spine note (the specification's floorplan section) and the floorplan rules on the placement: all
 passed.
 
+Metal ECO
+---------
+
+The metal ECO (``ECO_METAL = 1``, commit ``901bf9f`` and the retry of ``475cf78``) was tried next
+on the finished database. Its edit session (9 min 15 s, 6.8 GB) found nothing to repair for setup
+or slew and inserted 8 hold buffers with ``repair_timing -hold`` (82,193 to 82,201 cells), which
+read +5.1 ps of hold at FF in its own timing, and left 18 nets for the router. The router, in a
+session of its own under jemalloc on 8 threads, did not converge:
+
+.. code-block:: text
+
+    attempt   pins without an access point (DRT-1231)                      stopped after   peak
+    1         g_bank[0].u_bank.u_request_fifo.entry_word[473]/SE (net9317)    35 min      37.9 GB
+    2         g_bank[7].u_bank.u_request_fifo.entry_word[436]/SE (net9092)    80 min      38.3 GB
+              525 violations after the first quarter, 857 at 70% of the first pass
+    3         stopped by hand at its start
+
+Both pins are scan enable pins of request FIFO registers on nets that the edit did not touch, as
+the closing notes of the sign-off help warn. The router names such a pin only when the batch of
+tiles that holds it ends, and its first pass visits every tile of the die (10% in about
+10 minutes on 8 threads, so about 100 minutes a pass), while passes 1 and 2 of an incremental
+route visit every tile again. The run was stopped, since it could not end in the session, and its
+violations grew. The edit's timing also read the input ports' hold 6.5 ps better than sign-off
+did (below), so the 8 buffers would have left ``in_data[49]`` and ``in_data[51]`` short. The
+stage keeps the retry (up to 4 attempts, each attempt's log kept), and ``ECO_METAL`` is 0 again.
+
+ECO by clock skew
+-----------------
+
+Hold was then mended without metal (commit ``eba27bd``, stage time 16 min 54 s, 4.5 GB). Three
+causes were found and fixed in the ECO's edit session:
+
+- The port budgets count from the register nearest the mean clock arrival, which the
+  constraints pick from the timing at hand. The ECO read the extraction after the constraints,
+  so it picked that register from unextracted latencies: for ``in_data[49]`` its reference had an
+  early latency of 285.4 ps at FF where sign-off's had 278.8 ps, and the ECO saw +5.5 ps where
+  sign-off saw -1.0 ps. The extraction is now read first. Input ports also get a hold margin of
+  15 ps against 5 ps inside the block, since sign-off picks the register at one corner and the
+  ECO at three. The finish stage still reads the constraints first, so its port figures carry
+  the same error (listed in the README).
+- The threshold swaps for hold looked cells up by the timer's names, which leave the brackets of
+  flat names bare while the database escapes them, so every such cell was skipped without a
+  word. With the lookup fixed, 23 data cells took a higher flavour (4 before).
+- The worst paths' cells are RVT already, so the data side could give no more. A new step swaps
+  the buffer that drives the capturing register's clock pin to a lower flavour (earlier capture)
+  or the launching register's to a higher one (later launch). The flavours share their size and
+  pins, so no wire changes. A swap stays only where the path gains, setup at SS stays at its
+  margin, no hold slack at any corner newly goes negative, hold TNS at FF does not fall, and no
+  slew or clock-pin slew limit is newly broken. Each buffer is swapped once at most, since a
+  first version took one buffer back and forth between two paths.
+
+.. code-block:: text
+
+    before            setup slow 26.0 ps  hold fast -7.1 ps  tns -26.5 ps  cells 82193
+    after hold swaps  setup slow 26.0 ps  hold fast -7.1 ps  tns -13.4 ps  (23 data cells)
+    after clock swaps setup slow 26.0 ps  hold fast  1.4 ps  tns   0.0 ps  (16 clock buffers)
+    after reroute     setup slow 26.0 ps  hold fast  1.4 ps  max slew pins 0  clock pins over 58 ps at TT 0
+
+    clkbuf_3_1__f_g_bank[6].u_bank.gated_clk                          BUFx24 L -> SL  -7.1 -> -2.0 ps
+    clkbuf_3_4__f_g_bank[6].u_bank.u_request_fifo.g_entry[1].entry_clk BUFx24 L -> R   -2.0 ->  1.4 ps
+    clkbuf_leaf_4_clk_core_regs (in_data[47] to u_west_port)           BUFx12 L -> SL   0.4 ->  3.8 ps
+    ... 13 more (bank 5's return skid, bank 6's request FIFO entries, the west port's leaves)
+
+The capture buffer of bank 6's slot_key registers (19 sinks) gave 5.1 ps and the launch buffer of
+request FIFO entry 1 (13 sinks) another 3.4 ps. Eight leaf buffers of the west port's registers
+went to SLVT for the input paths, which reached 3.7 ps or more in the ECO's timing against their
+15 ps margin. Sign-off then read +3.9 ps at ``in_data[47]``, so with the extraction read first the
+ECO and sign-off agree on the input paths within 0.2 ps. The views' clock report changed by 0.2 ps at most: port registers within 30.2 ps of
+the mean at SS, 23.4 ps at TT and 24.0 ps at FF, and the SS arrivals still spread from 448.0 to
+567.0 ps. The SLVT share rose from 1,324 to 1,332 cells (1.6%).
+
+The stage stopped at its time summary after the check session, since the recipe listed the
+attempts' time files before it removed the old ones (fixed in ``eba27bd``). Its last steps, the
+time summary, the copy to ``6_final`` with the GDS stream-out and the stamp, were run as the
+fixed recipe gives them. The ECO's stage key is that of ``eba27bd``.
+
+Second sign-off
+---------------
+
+``signoff run signoff/hje.toml -j 12 --record`` on the ECO's database and GDS, configuration of
+commit ``eba27bd`` with ``signoff/pending`` emptied for the run, beside the views, the hand-off
+and the own checks, took 66 minutes:
+
+.. code-block:: text
+
+    SIGNOFF PASS hje: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels,
+      faults, record
+
+    PASS  slack        36 of 36 items passed
+          setup/func/SS   +0.026026 ns  u_compactor.g_skid[1].count[1] to line_data[158]
+          hold/func/FF    +0.001424 ns  g_bank[6].u_bank.u_request_fifo.entry_word[536] to
+                                        g_bank[6].u_bank.slot_key[0][14] D
+          hold/shift/FF   +0.001424 ns  the same path
+          output_hold/shift/FF +0.024636 ns  cfg_addr[8] to scan_out[6]
+    PASS  clocks       16 of 16 items passed (slew at TT 29.3 ps at most; clk_core port
+                       registers 30.2 ps from the mean at SS, bound 47.05 ps)
+    PASS  ir           VDD 0.487% (3.07 mV), VSS 0.993% (6.25 mV)
+    PASS  size, structure, design, bench, coverage, placement, crossings, mutants, equiv,
+          gatesim, grid, lvs, power, macros, electrical, parasitics, corners, drc, rtl,
+          constrained, exceptions, sdc, routing, goals
+    N/A   lock (worktree), frozen, antenna, rebuilt, levels, faults, record
+
+Main figures (``runs/signoff.csv``):
+
+.. code-block:: text
+
+    setup slack func SS +26.0 ps (every corner met, both modes); hold FF +1.4 ps
+    IR drop VDD 0.49% (3.07 mV), VSS 0.99% (6.25 mV), fed at the 273 and 294 bump points
+    power 143.4 mW; wire 858,012 um; 71,262 timed endpoints
+    cells 82,193, router violations 0 (the ECO changed no wire)
+
+The own checks on the same database and netlist all passed: scan shift through every chain, the
+four-state reset simulation of the final netlist, the RTL random-start run, the SLVT share (1,332
+of 82,193 cells, 1.6%), the bank spine note (figures unchanged from the first sign-off) and the
+floorplan rules. ``make handoff`` built every view, and its read-back at SS again misses its
+10 ps tolerance on the inputs (up to 48.6 ps on ``west_in`` setup) and the register port, the
+miss that the README lists.
+
 Against layout-3:
 
 .. list-table::
@@ -129,13 +249,13 @@ Against layout-3:
 
    * - figure
      - layout-3
-     - layout-6
+     - layout-6 after its ECO by clock skew
    * - setup at SS, func
      - +11.4 ps
      - +26.0 ps
    * - hold at FF
      - -1.3 ps func (2 endpoints), -6.2 ps shift (3, a scan input)
-     - -7.1 ps func (5 endpoints) and shift (2), inside bank 6; scan inputs met
+     - +1.4 ps func and shift, inside bank 6; scan inputs met (first sign-off: -7.1 ps)
    * - max slew over 320 ps
      - 4 pins at SS, 4 at TT, 20 at FF
      - none
@@ -144,7 +264,7 @@ Against layout-3:
      - passes
    * - clk_core arrivals at SS
      - 371.5 to 436.1 ps (tree report)
-     - 448.0 to 566.9 ps (views)
+     - 448.0 to 567.0 ps (views)
    * - port registers off their clock's mean at SS
      - 37.4 ps (sign-off)
      - 30.2 ps (views)
@@ -158,4 +278,6 @@ Against layout-3:
 Layout-4's fixes at their causes (*Layout run layout-4*) closed the clock-pin slew and the max
 slew: leaf buffers beside their registers and wide leaves split, and slew repaired at global route
 with a 30% margin. The scan inputs' hold, timed at global route from commit ``a77dcbd``, now meets.
-What is left is hold at FF inside bank 6, above, which needs new wires.
+Hold at FF inside bank 6 and at the west inputs, left by detailed route, was mended by clock skew
+in the ECO. The clk_core arrivals still spread over 119 ps at SS against the 60 ps aim, and the
+margin left at FF is small (+1.4 ps inside bank 6, +3.9 ps at ``in_data[47]``).

@@ -16,10 +16,10 @@ hje,core_area_um2,62178.2
 hje,die_area_um2,63282.3
 hje,excepted_endpoints,2163
 hje,exceptions,16
-hje,hold_slack_ns,-0.007093
+hje,hold_slack_ns,0.001424
 hje,max_delays_ns,4.941
 hje,period_ns,0.941
-hje,power_mw,143.369
+hje,power_mw,143.394
 hje,setup_slack_ns,0.026026
 hje,synth_cells,77532
 hje,timed_endpoints,71262
