@@ -235,6 +235,11 @@ Main figures (``runs/signoff.csv``):
     power 143.4 mW; wire 858,012 um; 71,262 timed endpoints
     cells 82,193, router violations 0 (the ECO changed no wire)
 
+The same sign-off was then run from the main checkout, where the lock is beside it, on the same
+database (design, flow and configuration of ``eba27bd``, with the records of ``b5b21e1`` being
+written and ``signoff/pending`` empty as committed). It took 66 minutes and gave
+``SIGNOFF PASS hje: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the figures above; ``runs/signoff.csv`` is from this run.
+
 The own checks on the same database and netlist all passed: scan shift through every chain, the
 four-state reset simulation of the final netlist, the RTL random-start run, the SLVT share (1,332
 of 82,193 cells, 1.6%), the bank spine note (figures unchanged from the first sign-off) and the
