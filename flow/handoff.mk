@@ -11,7 +11,8 @@ HANDOFF_TOLERANCE_PS = 10
 # Cells of the top in the read-back, around the block's model
 HANDOFF_REFERENCE_BUFFER = BUFx2_ASAP7_75t_R
 HANDOFF_REFERENCE_REGISTER = DFFHQNx1_ASAP7_75t_R
-export HANDOFF HANDOFF_SUPPLY_LAYERS HANDOFF_OBSTRUCTED_LAYERS HANDOFF_TOLERANCE_PS
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+export HANDOFF HANDOFF_CHECK_DIR HANDOFF_SUPPLY_LAYERS HANDOFF_OBSTRUCTED_LAYERS HANDOFF_TOLERANCE_PS
 export HANDOFF_REFERENCE_BUFFER HANDOFF_REFERENCE_REGISTER
 
 HANDOFF_OPENROAD := FLOW_THREADS=$(HANDOFF_THREADS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -24,11 +25,12 @@ handoff: $(VIEWS_DONE)
 	mkdir -p $(HANDOFF) $(BUILD)/logs
 	cp $(BUILD)/views/$(DESIGN_TOP).gds $(BUILD)/views/$(DESIGN_TOP).v $(HANDOFF)/
 	$(foreach corner,$(VIEWS_CORNERS),cp $(BUILD)/views/$(DESIGN_TOP)_$(corner).spef $(HANDOFF)/;)
+	$(foreach corner,$(VIEWS_CORNERS),HANDOFF_CORNER=$(corner) LIB_FILES="$(views_libs_$(corner))" \
+	  $(HANDOFF_OPENROAD) flow/handoff_margins.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_margins_$(corner).log;)
 	$(HANDOFF_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/9_handoff.log
 	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 \
 	  | tee $(BUILD)/logs/9_handoff_$(mode).log;)
-	export HANDOFF_CHECK_DIR=$(BUILD)/handoff_check; \
-	  HANDOFF_VIEW=liberty $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_liberty.log; \
+	HANDOFF_VIEW=liberty $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_liberty.log; \
 	  HANDOFF_VIEW=netlist $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_netlist.log; \
 	  HANDOFF_VIEW=model $(HANDOFF_OPENROAD) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_model.log \
 	    || readback=failed; \

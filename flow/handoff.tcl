@@ -1,5 +1,6 @@
 # Abstract and pin order for chip integration, from the views stage and the final database
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] liberty_checks.tcl]
 read_db $build/6_final.odb
 
 set handoff $::env(HANDOFF)
@@ -164,11 +165,49 @@ if {$listed != $ports} {
 }
 
 # Liberty models. write_timing_model gives the supplies as signal inputs, which no netlist
-# connects, so they become power pins at the corner's voltage.
+# connects, so they become power pins at the corner's voltage. Its setup and hold at the inputs
+# are taken at nominal delay (it sets the derates aside), so each becomes the value that
+# flow/handoff_margins.tcl found with the block's derates; its delay arcs stay nominal, for the
+# top's own derates.
+set margin_slack_ps 0.5
 foreach corner $::env(VIEWS_CORNERS) {
   set stream [open $views/hje_$corner.lib]
   set liberty [read $stream]
   close $stream
+
+  set margins {}
+  set stream [open $::env(HANDOFF_CHECK_DIR)/margins_$corner.tsv]
+  gets $stream
+  while {[gets $stream row] >= 0} {
+    lassign [split $row \t] port clock kind edge model value
+    if {$value ne "-"} {
+      dict set margins $port $clock $kind $edge $value
+    }
+  }
+  close $stream
+  set lines [split $liberty "\n"]
+  set replaced 0
+  set kept 0
+  dict for {index check} [input_check_lines $lines] {
+    lassign $check port clock kind edge model
+    if {![dict exists $margins $port $clock $kind $edge]} {
+      incr kept
+      continue
+    }
+    set value [dict get $margins $port $clock $kind $edge]
+    if {$value < $model - $margin_slack_ps} {
+      lappend failures [format "hje_%s.lib: %s %s %s %s is %.1f ps with the derates, below the nominal %.1f" \
+        $corner $port $kind $clock $edge $value $model]
+    }
+    regexp {^(\s*values\(")\S+("\);)$} [lindex $lines $index] -> head tail
+    lset lines $index [format "%s%.5f%s" $head [expr {max($value, $model)}] $tail]
+    incr replaced
+  }
+  set liberty [join $lines "\n"]
+  if {!$replaced} {
+    lappend failures "hje_$corner.lib: no input check took the derates"
+  }
+  puts "hje_$corner.lib: $replaced input checks with the block's derates, $kept left at the model's value"
   if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty line indent voltage]} {
     lappend failures "hje_$corner.lib gives no voltage"
     continue
@@ -185,8 +224,13 @@ foreach corner $::env(VIEWS_CORNERS) {
     set liberty [string map [list $pin $power_pin] $liberty]
   }
   set liberty [string map [list $line "$line\n[join $maps \n]"] $liberty]
+  set note [join [list "/* Written by flow/handoff.tcl from write_timing_model at $corner." \
+    "   Setup and hold at the inputs include the block's on-chip variation: late data and early" \
+    "   clock for setup, early data and late clock for hold. Give them no check derate." \
+    "   Delay arcs and clock tree paths are at nominal delay, each from the block's longest path;" \
+    "   the integration notes (Timing model) give the instance derates that the read-back used. */" ""] "\n"]
   set stream [open $handoff/hje_$corner.lib w]
-  puts -nonewline $stream $liberty
+  puts -nonewline $stream $note$liberty
   close $stream
 }
 
@@ -214,6 +258,6 @@ foreach failure $failures {
   puts "FAIL $failure"
 }
 if {[llength $failures]} {
-  error "hand-off abstract: [llength $failures] failures"
+  error "hand-off views: [llength $failures] failures"
 }
-puts "hand-off abstract: PASS"
+puts "hand-off views: PASS"

@@ -120,8 +120,11 @@ if {$view eq "netlist"} {
   source constraints/func.sdc
   set_propagated_clock [all_clocks]
 
-  # The model's single tables hold the block's late delays, 5% OCV included, so its instance takes
-  # no late derate and an early one that brings them back to the block's early delays
+  # The model's delay arcs are nominal, from the block's longest paths (write_timing_model sets
+  # the derates aside), and its input checks carry the block's derates (flow/handoff_margins.tcl).
+  # The instance takes no late derate, since the netlist's output paths get back the pessimism of
+  # the clock path that they share with the reference register, and an early one of 0.95/1.05,
+  # since the longest path's arc also stands for the shortest.
   set_timing_derate -late -cell_delay 1.0 [get_cells u_hje]
   set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] [get_cells u_hje]
   set stream [open $work/model.txt w]
