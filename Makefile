@@ -138,7 +138,8 @@ include flow/handoff.mk
 include scripts/own.mk
 include ci.mk
 
-# The whole sign-off of the routed layout, then our own checks on it. The floorplan rules read the
+# The whole sign-off of the routed layout, then our own checks on it and the hand-off views with
+# their read-back (flow/handoff.mk). The floorplan rules read the
 # placement, since the utilization they hold is the one at the start and fill counts in the final
 # database. Every part runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF OPEN, with every miss listed in signoff/pending, exits 0. SIGNOFF_FLAGS=--record
@@ -155,6 +156,7 @@ signoff: $(VIEWS_DONE)
 	make --no-print-directory own-checks || failed="$$failed own"; \
 	make --no-print-directory check-floorplan CHECK_ODB=$(BUILD)/5_place.odb 2>&1 | tee $(BUILD)/logs/check_floorplan.log \
 	  || failed="$$failed floorplan"; \
+	make --no-print-directory handoff 2>&1 | tee $(BUILD)/logs/handoff.log || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part ran and none failed"
 
