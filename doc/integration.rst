@@ -37,7 +37,8 @@ with one corner loaded, so that no corner takes another's delays.
        only, and ``SYMMETRY X Y``.
    * - ``hje_SS.lib``, ``hje_TT.lib``, ``hje_FF.lib``
      - ``write_timing_model`` at each corner on the routed database with its extracted
-       parasitics and the functional constraints, with the supplies turned into power pins
+       parasitics and the functional constraints, with the supplies turned into power pins and
+       the input checks found again with the block's OCV (see Timing)
    * - ``hje.v``
      - final netlist, without taps, fill and supply connections
    * - ``hje_SS.spef``, ``hje_TT.spef``, ``hje_FF.spef``
@@ -245,16 +246,37 @@ Every stream input lands in a register at the edge and every stream output leave
 except ``out_ready``, which drives the load enable of the output register (about 525 enables)
 in its own cycle.
 
-Each model holds one table for every arc, with the block's late delays and its 5% OCV already in
-them. A chip session that applies its own 5% OCV must therefore derate each model instance at
-1.0 late and at 0.905 (0.95 / 1.05) early, which gives the block's early delays back.
+``write_timing_model`` sets the constraints' derates aside while it builds a model, so it takes
+every path at nominal delay. Its delay arcs (clock to output, and the clock tree paths) keep those
+nominal values, each from the block's longest path; the models hold no separate early arc. Its
+setup and hold at each input would take the input's data and the capture register's clock at
+nominal delay as well, and read the inputs up to 48.6 ps better than the netlist at SS.
+``make handoff`` therefore finds each of these checks again with the block's 5% OCV, one corner a
+session (``flow/handoff_margins.tcl``): late data and early clock for setup, early data and late
+clock for hold, against the register's own setup or hold, as the model takes them otherwise. It
+writes those values into the hand-off models, 1,136 input checks at each corner, which at SS lie
+7 to 40 ps above the nominal ones. The four checks of the reset inputs, which the constraints
+bound by exceptions, keep the model's values (see below). Each model says so in a comment at its
+head.
+
+A chip session should therefore give the models' input checks no check derate. For the delay
+arcs, the read-back below gave its instance of the slow model a late derate of 1.0 and an early
+one of 0.905 (0.95 / 1.05), with which the outputs agreed with the netlist within 5 ps at SS. That
+pair is fitted to this block, not derived: the late derate of 1.0 stands in for the netlist's
+credit on the clock path that an output shares with the port budgets' reference register, and
+the early one for the shortest path to each output, which the single arc does not hold. With the
+chip's own 5% OCV on the instance in place of that pair, the read-back's outputs came out 25.4
+to 33.4 ps pessimistic in setup and 24.6 to 31.9 ps optimistic in hold (a trial on layout-6's
+views with the hand-off models of commit ``746dd72`` and the read-back's instance derates taken
+out, not repeated by ``make handoff``).
 
 ``make handoff`` reads the slow model back once, in a top-level timing run at SS in functional
 mode beside the netlist's own timing under the same constraints file. The netlist run reads
 ``hje.v`` with ``hje_SS.spef``. The top holds the block, read by its abstract and timed by its
 model with the derates above, and one register on each clock whose clock passes a buffer delayed
 by the block's mean insertion delay, so that the port budgets count from that register. The worst
-slack of each port group on layout-6, from ``readback_SS.txt``:
+slack of each port group on layout-6, from ``readback_SS.txt`` of ``make handoff`` at commit
+``746dd72``:
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +288,9 @@ slack of each port group on layout-6, from ``readback_SS.txt``:
      - hold, model (ps)
    * - west inputs
      - 87.1
-     - 135.8
+     - 97.5
      - 27.9
-     - 69.0
+     - 41.0
    * - west outputs (``in_ready``)
      - 295.9
      - 299.5
@@ -276,9 +298,9 @@ slack of each port group on layout-6, from ``readback_SS.txt``:
      - 184.9
    * - east inputs (``out_ready``)
      - 54.8
-     - 101.0
+     - 65.4
      - 47.2
-     - 93.7
+     - 60.1
    * - east outputs
      - 173.9
      - 178.9
@@ -286,25 +308,27 @@ slack of each port group on layout-6, from ``readback_SS.txt``:
      - 93.6
    * - register port in
      - 1473.3
-     - 1499.9
+     - 1478.4
      - 37.3
-     - 49.6
+     - 41.7
    * - register port out
      - 1687.2
      - 1677.1
      - 110.3
      - 123.6
 
-The stream outputs agree within 5 ps. Every input group is optimistic in the model, the stream
-inputs by up to 48.6 ps in setup and 46.4 ps in hold, and the register port's inputs by 26.6 ps
-and 12.3 ps. The register port's outputs differ by 10.1 ps in setup (the model pessimistic) and
-13.3 ps in hold. The read-back therefore fails its 10 ps tolerance on the west inputs
-(+48.6 ps setup, +41.1 ps hold), the east inputs (+46.2 ps, +46.4 ps), the register port's
-inputs and the register port's outputs, as it did on layout-3. The miss is listed under Open
-items in the README. ``write_timing_model`` folds each input's path and its capture register's
-clock into one setup and one hold value, and so loses the OCV between the early and the late
-arrival of the block's clock (10% of about 490 ps on layout-6). The chip must therefore keep
-50 ps of setup and hold margin on its paths into the block, or time them flat. The read-back
+The stream outputs agree within 5 ps and the register port's inputs within 5.1 ps. The stream
+inputs are still optimistic in the model, by 10.4 and 10.6 ps in setup and 13.1 and 12.9 ps in
+hold, and the register port's outputs differ by 10.1 ps in setup (the model pessimistic) and
+13.3 ps in hold (optimistic). The read-back therefore still fails its 10 ps tolerance on the west
+and east inputs and the register port's outputs, by up to 3.3 ps; before the input checks took
+the derates the inputs missed by up to 48.6 ps (``make handoff`` at commit ``b5b21e1``). The miss
+is listed under Open items in the README. By reasoning, not measured: the stream inputs' residue
+comes from the top's reference register, whose clock passes a buffer of fixed delay (the
+netlist's mean late arrival, without OCV), while the netlist's reference register is launched
+at its late arrival for setup and its early one for hold, and shares part of its clock path with
+the capturing register. Until that is settled the chip should keep 15 ps of setup and hold margin
+on its paths into the block and on the register port's outputs, or time them flat. The read-back
 placed its reference registers at the netlist's mean clock arrival, 489.3 ps for ``clk_core`` and
 107.7 ps for ``clk_reg`` at SS, and the top's reference registers were clocked at 489.4 ps and
 107.8 ps.
@@ -319,8 +343,13 @@ The block has 16 chains, stitched by location after placement. On layout-6 fifte
 1,059 flops and one holds 1,045 (chain 15). Scan flops are the kit's SDFH, which have only an
 inverted output, so the data inverts along a chain. A chain shifts while ``scan_en`` is high, with
 both clocks at 100 MHz and rising together and both resets held inactive. Where a chain passes
-from ``clk_reg`` flops to ``clk_core`` flops it runs through a lockup latch, open while the
-launching clock is low. Three chains (5, 6 and 7) have one each. The stitching stage inserts them
+from ``clk_core`` flops to ``clk_reg`` flops it runs through a lockup latch clocked by
+``clk_core``, the launching clock, and open while it is low. Three chains (5, 6 and 7) have one
+each, after a bank flop and before a register-port flop: ``scan_lockup_5_0`` from
+``g_bank[5].u_bank.nodes_used[4]`` to ``u_reg_port.u_ack_sync.first``, ``scan_lockup_6_0`` from
+``g_bank[5].u_bank.u_return_skid.credits[1]`` to ``cfg_addr[6]`` and ``scan_lockup_7_0`` from
+``g_bank[6].u_bank.node_address_held[3]`` to ``reg_rdata[14]`` (traced in sign-off's shift-mode
+timing reports of layout-6 after its ECO). The stitching stage inserts them
 as ``DLLx1_ASAP7_75t_L``, and in layout-6's netlist all three are ``DLLx2_ASAP7_75t_R``. Each
 ``scan_out`` is gated with ``scan_en`` in the stitching stage, so it
 reads 0 while ``scan_en`` is low. The chains are stitched in the final netlist, and no separate
@@ -328,12 +357,15 @@ chain description is handed off. Note that the Liberty models are written in fun
 which the scan inputs have no arc, so the chip times the scan ports in shift mode against the
 budgets above or flat.
 
-The scan outputs are gated on layout-6. Its sign-off after the ECO passed setup and hold at every
-corner in shift mode as in functional mode, but the run had not ended, so its shift-mode figures
-are not recorded and the figures below are older. On layout-3 shift-mode hold missed at FF at
-three scan-input paths, by 6.2 ps at worst (``scan_in[0]`` to the first flop of its chain), after
-the tree's shift-mode hold pass had left them 11.9 ps positive. On layout-1 they missed by up to
-47.4 ps.
+The scan outputs are gated on layout-6. Its sign-off after the ECO (the run from the main
+checkout at commit ``b5b21e1``) passed setup and hold at every corner in shift mode. Its
+shift-mode timing reports give, at SS, TT and FF: hold from the scan inputs 49.5, 29.8 and
+17.3 ps (``scan_in[14]`` at SS, ``scan_in[3]`` at TT and FF); hold at the scan outputs 126.6,
+61.8 and 24.6 ps (``scan_out[6]``); hold into the lockup latches 59.6 ps at SS
+(``scan_lockup_6_0``); the worst hold of the mode, inside the block, 22.3, 12.4 and 1.4 ps as in
+functional mode. On layout-3 shift-mode hold missed at FF at three scan-input paths, by 6.2 ps at
+worst (``scan_in[0]`` to the first flop of its chain), after the tree's shift-mode hold pass had
+left them 11.9 ps positive. On layout-1 they missed by up to 47.4 ps.
 
 Power grid
 ----------
@@ -474,10 +506,12 @@ What was checked
        and linked in the read-back's top
      - use in a chip floorplan or router
    * - Liberty models
-     - read back by ``make handoff`` at SS against the netlist on layout-6 (see Timing): stream
-       outputs within 5 ps, register outputs within 14 ps, inputs optimistic by up to 48.6 ps,
-       which fails the 10 ps tolerance on every input group and the register outputs; all three
-       read by sta
+     - read back by ``make handoff`` at SS against the netlist on layout-6 (see Timing), with
+       the input checks found again with the block's OCV: stream outputs and register inputs
+       within 5.1 ps, register outputs within 13.3 ps, stream inputs optimistic by up to 13.1 ps,
+       which fails the 10 ps tolerance on the stream inputs and the register outputs; all three
+       read by sta; each input check with the OCV at or above the model's own value, which
+       ``make handoff`` fails otherwise
      - TT and FF against the netlist; the fast model for hold
    * - SDC
      - written by the timer from the committed constraints on the final layout
@@ -492,12 +526,12 @@ What was checked
    * - clocks, resets, port budgets, scan
      - the views' clock report and the read-back on layout-6 after its ECO, the scan shift and
        four-state reset simulations of its final netlist, and the testbench's reset runs;
-       sign-off's timing on it had passed setup and hold at every corner in both modes, but the
-       run had not ended, so no figures of it are recorded here
+       sign-off's timing on it, setup and hold at every corner in both modes, passing, with the
+       shift-mode figures and the lockup latches read from its reports (see Scan)
      - the chip's own timing of the block
    * - power grid and drop
-     - sign-off's static drop on layout-3, fed at the bump points that the specification gives;
-       not yet recorded for layout-6
+     - sign-off's static drop on layout-6 after its ECO (and on layout-3), fed at the bump
+       points that the specification gives
      - drop with the chip's own bumps and grid
    * - GDS
      - sign-off's DRC and LVS on layout-6 after its ECO, both passing (DRC ran on 131 of the
