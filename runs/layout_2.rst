@@ -4,7 +4,7 @@ Layout run layout-2
 This is the closure run on the second frozen netlist (``PROBES_IN_FLIGHT`` = 2, clock-gated wide
 registers, *RTL freeze*), from synthesis to the routed layout, with the scripts of
 commit ``3fe1330``. It ran in a separate checkout of that commit with 8 threads a stage and 10 for
-detailed routing. Each section gives what layout-1 showed, the cause we found, the fix and the
+detailed routing. Each section gives what layout-1 showed, the cause found, the fix and the
 figures after it.
 
 Floorplan and grid
@@ -33,8 +33,8 @@ Each bump is modelled by points at the crossings of its supply's M8 and M9 strap
     Average IR drop  : 9.21e-04 V
     Worstcase IR drop: 1.08e-02 V
 
-That is 1.07% on VDD and 1.71% on VSS against 2%, above the 1.5% aim on VSS. We compared the
-estimate once with sign-off on the same layout, layout-1's routed database with its old grid and
+That is 1.07% on VDD and 1.71% on VSS against 2%, above the 1.5% aim on VSS. The
+estimate was compared once with sign-off on the same layout, layout-1's routed database with its old grid and
 feed: it read 52.0 mV (VDD) and 56.2 mV (VSS) worst where sign-off read 25.0 and 25.4 mV. The gap
 is all power. At the timer's default activity the cells and macros draw 286 mW, against the
 154 mW of sign-off's workload, and the same grid model fed sign-off's instance powers read 24.3
@@ -124,7 +124,7 @@ repair 33 minutes.
 Unannotated drivers
 -------------------
 
-Layout-1's finish stage SPEF left 1,293 drivers without parasitics. We listed them with
+Layout-1's finish stage SPEF left 1,293 drivers without parasitics. They were listed with
 ``report_parasitic_annotation -report_unannotated`` on layout-1's finished database: 825 are the
 outputs of the tree builder's dummy load cells (``clkload*``), which drive nothing, 440 are macro
 read data pins that the design does not use (the upper 40 bits of each node macro word and 15 of
@@ -152,10 +152,10 @@ although the die and the netlist are smaller, and it left fewer violations:
 
 On layout-1 the whole route took 3 h 8 min, and the first pass was a quarter of it, so layout-2's
 route would have taken about five and a half hours, more than a working session with its
-sign-off. We stopped it after the first pass. The routing resources below M7 are the only thing
+sign-off. It was stopped after the first pass. The routing resources below M7 are the only thing
 of note that changed: the M5 straps were wider (0.216 um, with wider M2 to M5 via stacks at
-every rail crossing) and the M6 straps twice as dense. We did not measure which of the two costs
-more. The next run, layout-3, keeps the first grid's M5 and M6 straps and doubles the M7 straps
+every rail crossing) and the M6 straps twice as dense. Which of the two costs more was
+not measured. The next run, layout-3, keeps the first grid's M5 and M6 straps and doubles the M7 straps
 instead, which signals hardly use (1.6% of the global route's M7 demand). On layout-1's placement
 that grid read 7.95 / 11.0 mV by ``make drop``, which takes about twice sign-off's power, against
 6.9 / 9.9 mV for layout-2's.

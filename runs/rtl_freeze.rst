@@ -140,8 +140,8 @@ Bench, coverage and mutants on the frozen RTL (``signoff run --only
 design,bench,coverage,mutants``): every run passes, coverage is 100% of lines (894) and of
 branches (339), and 29 of 30 drawn mutants and 18 of 20 in control logic are caught. Three
 survivors remain, and no test was added for them because none changes an output in functional
-operation. We worked each through the specification and compared the output traces of every
-run, from zeros and from random starts, with and without the mutant (identical in all 12 runs):
+operation. Each was worked through the specification, and the output traces of every
+run were compared, from zeros and from random starts, with and without the mutant (identical in all 12 runs):
 
 - Bank 6's gate enable stuck at 1 (``bank.sv``, ``wake || clear_start``) only adds clock edges
   while the bank is idle, when every register behind the gate already holds its next value. The

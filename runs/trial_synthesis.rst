@@ -32,7 +32,7 @@ FIFO (1,024 tuple flops) and spill line register bring it to about 12,400 cells 
 Each slot step moves about 3,700 cells over the eight banks. Setting ``PROBES_IN_FLIGHT`` to 2, the
 nearest to 50,000, would give about 86,000 cells, still 70% over, and would drop the sustained
 rate below the 3 probe tuples a cycle that the limits hold the bench to (the cycle model gives 2.45
-at 2 slots with the loops as built). We kept 4. The cell count stays a listed miss against the
+at 2 slots with the loops as built). 4 was kept. The cell count stays a listed miss against the
 specification's estimate, and is the first thing to take up: per-entry clock gates in the request
 FIFO (about 1,000 cells a bank in a unit trial) and a smaller partition buffer input FIFO are the
 largest savings found so far. The sign-off's own size bar (1.5 times the 100,000 cells of the
