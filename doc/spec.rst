@@ -103,8 +103,8 @@ and ``out_ready`` high, a probe that matches on the first node of its chain goes
 
 This is 11 edges against the bound of 13, the same for every bank, and leaves two stages in
 reserve. The plan took the node address from the head macro's read data in the same cycle (E5),
-which saves one edge but puts a macro-to-macro path across the bank controller; the design
-registers the head word first, since the bound does not need the edge. The line register at E9 was added after
+which saves one edge but puts a macro-to-macro path across the bank controller; we register the
+head word first, since the bound does not need the edge. The line register at E9 was added after
 the first placement, where the packing of eight pairs and the east port's line select together
 did not fit in one cycle. Every bank has the same depth, so the farthest bank needs no extra spine
 station.
@@ -396,7 +396,7 @@ start at 1 with random holding registers. ``rst_reg_n`` clears it after at most 
 edges of synchronizer, one reset register and one edge of ``req`` itself, plus up to one
 ``clk_reg`` cycle of phase, which is 5 x 4.0 = 20 ns. The core side must still be in reset then,
 and its ``req`` synchronizer must have seen the new 0 before the core's reset ends. 32 ``clk_core``
-cycles (30.1 ns) covers 20 ns plus the core's own 5 edges with 5 ns to spare. 32 is taken as the
+cycles (30.1 ns) covers 20 ns plus the core's own 5 edges with 5 ns to spare. We take 32 as the
 minimum.
 
 Minimum length of ``rst_reg_n``. The ``clk_reg`` side needs the synchronizer (2), the reset
@@ -839,7 +839,7 @@ straps and M6 straps at 2.7 um lowered the drop estimate further, but with them 
 detailed routing ran 1.8 times longer on layout-2, so M5 and M6 keep the first grid's straps. The M6
 straps leave about 2,780 M6 tracks over a row of node macros to the spines.
 
-The chip's bumps feed the grid. The drop analysis assumes a bump array at a 40 um pitch for each supply, with the
+The chip's bumps feed the grid. We assume a bump array at a 40 um pitch for each supply, with the
 VSS array half a pitch off the VDD one in both directions, and a 16 um pad, so each pad spans two
 or three straps of its supply in each direction on M8 and M9. The drop analysis models a bump by
 one feed point at every crossing of its supply's M8 and M9 straps under its pad (40 VDD bumps with
