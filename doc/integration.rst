@@ -4,14 +4,14 @@ HJE integration notes
 HJE is delivered as one hard block, ``hje``, hardened flat in ASAP7 at 1.0625 GHz with its 20 SRAM
 macros inside. The processor places two copies, one for each DDR5 subchannel. Each copy has its own
 clocks, resets, register port and scan ports, and nothing is shared between the copies. The
-behaviour at the ports is given in the HJE interface, and the structure behind them in the HJE
-specification. This note gives what the chip needs to place, connect, time and supply the block.
+behaviour at the ports is given in the *HJE interface*, and the structure behind them in the
+*HJE specification*. This note gives what the chip needs to place, connect, time and supply the block.
 
 Figures marked *layout-6* come from layout run layout-6 after its ECO by clock skew, at commit
 ``eba27bd``. That ECO swapped 16 clock buffers and 23 data cells to other threshold flavours and
-changed no wire. The views were built with ``make handoff`` from its final database. Their
-manifest reads ``eba27bd`` "with local changes", because the sign-off's list of open items was
-emptied in that checkout for the sign-off run, and no view reads that list. Figures marked
+changed no wire. The views were built with ``make handoff`` at commit ``746dd72`` from its final
+database (the manifest names that commit). The views stage and every stage before it have the
+same keys at both commits. Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
 
@@ -176,13 +176,17 @@ Clocks and resets
    * - both
      - 10 ns, rising together
      - shift
-     - 482.1 ps (``clk_core``) and 107.7 ps (``clk_reg``) at SS, other corners not reported
+     - as in func
 
-The functional figures come from the views' clock report of each corner and the shift figures
-from the hand-off's clock arrival files. The port registers of ``clk_core`` lie within 30.2 ps
+The functional figures come from the views' clock report of each corner. Sign-off gives the same
+means in both modes at every corner (489.3, 367.4 and 299.3 ps for ``clk_core``, 107.7, 82.1 and
+68.1 ps for ``clk_reg``). The hand-off's clock arrival file for shift mode reads 482.1 ps for
+``clk_core`` at SS instead. That difference was not traced. OpenSTA passes no clock edge through
+a gate whose test enable is held at 1, which would leave the gated registers out of the
+hand-off's mean in shift mode, and ``hje_shift.sdc`` resolves its port budgets from that session. The port registers of ``clk_core`` lie within 30.2 ps
 of their clock's mean at SS (``pairs_taken[3]``), 23.4 ps at TT and 24.0 ps at FF, and those of
-``clk_reg`` within 2.8 ps at every corner. The 30.2 ps at SS is over the 30 ps that the HJE
-specification (Clocks and clock gating) asks for and is listed under Open items in the README.
+``clk_reg`` within 2.8 ps at every corner. The 30.2 ps at SS is over the 30 ps that the *HJE
+specification* (Clocks and clock gating) asks for and is listed under Open items in the README.
 
 The arrivals count from the clock port with its ``BUFx4_ASAP7_75t_R`` driver, which took about
 9 ps of them at SS on layout-1. Layout-6's reports do not give that delay on its own. The
@@ -209,7 +213,7 @@ synchronizer within one period of its clock.
      - 8 ``clk_reg`` cycles
 
 Applied together, each must meet its own minimum from the later of the two falling edges. The
-HJE interface gives what each reset clears.
+*HJE interface* gives what each reset clears.
 
 Timing
 ------
@@ -261,7 +265,8 @@ head.
 
 A chip session should therefore give the models' input checks no check derate. For the delay
 arcs, the read-back below gave its instance of the slow model a late derate of 1.0 and an early
-one of 0.905 (0.95 / 1.05), with which the outputs agreed with the netlist within 5 ps at SS. That
+one of 0.905 (0.95 / 1.05), with which the stream outputs agreed with the netlist within 5 ps at
+SS. That
 pair is fitted to this block, not derived: the late derate of 1.0 stands in for the netlist's
 credit on the clock path that an output shares with the port budgets' reference register, and
 the early one for the shortest path to each output, which the single arc does not hold. With the
@@ -322,7 +327,8 @@ inputs are still optimistic in the model, by 10.4 and 10.6 ps in setup and 13.1 
 hold, and the register port's outputs differ by 10.1 ps in setup (the model pessimistic) and
 13.3 ps in hold (optimistic). The read-back therefore still fails its 10 ps tolerance on the west
 and east inputs and the register port's outputs, by up to 3.3 ps; before the input checks took
-the derates the inputs missed by up to 48.6 ps (``make handoff`` at commit ``b5b21e1``). The miss
+the derates the inputs missed by up to 48.6 ps (``make handoff`` at commit ``eba27bd``, with
+``signoff/pending`` emptied in the checkout). The miss
 is listed under Open items in the README. By reasoning, not measured: the stream inputs' residue
 comes from the top's reference register, whose clock passes a buffer of fixed delay (the
 netlist's mean late arrival, without OCV), while the netlist's reference register is launched
@@ -358,7 +364,7 @@ which the scan inputs have no arc, so the chip times the scan ports in shift mod
 budgets above or flat.
 
 The scan outputs are gated on layout-6. Its sign-off after the ECO (the run from the main
-checkout at commit ``b5b21e1``) passed setup and hold at every corner in shift mode. Its
+checkout at commit ``eba27bd``) passed setup and hold at every corner in shift mode. Its
 shift-mode timing reports give, at SS, TT and FF: hold from the scan inputs 49.5, 29.8 and
 17.3 ps (``scan_in[14]`` at SS, ``scan_in[3]`` at TT and FF); hold at the scan outputs 126.6,
 61.8 and 24.6 ps (``scan_out[6]``); hold into the lockup latches 59.6 ps at SS

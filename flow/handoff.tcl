@@ -228,7 +228,7 @@ foreach corner $::env(VIEWS_CORNERS) {
     "   Setup and hold at the inputs include the block's on-chip variation: late data and early" \
     "   clock for setup, early data and late clock for hold. Give them no check derate." \
     "   Delay arcs and clock tree paths are at nominal delay, each from the block's longest path;" \
-    "   the integration notes (Timing model) give the instance derates that the read-back used. */" ""] "\n"]
+    "   HJE integration notes, Timing, give the instance derates that the read-back used. */" ""] "\n"]
   set stream [open $handoff/hje_$corner.lib w]
   puts -nonewline $stream $note$liberty
   close $stream

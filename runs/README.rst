@@ -407,11 +407,12 @@ this table.
      -
      - passes
      - 82,193
-     -
+     - 13,980 cell area in a 63,282 die (sign-off)
 
-Records: ``trial_synthesis.rst``, ``placement.rst``, ``clock_tree_trial.rst``, ``layout_1.rst``,
-``rtl_freeze.rst``, ``layout_2.rst``, ``layout_3.rst``, ``clock_leaf_trial.rst``, ``layout_4.rst``
-(with the probe), ``layout_5.rst`` (with the probes), ``layout_6.rst``, ``release_1.rst``. The picture ``place.png`` is of layout-2's placement;
+Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route
+trial*, *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock
+leaf trial (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the
+probes), *Layout run layout-6* and *Release run release-1*. The picture ``place.png`` is of layout-2's placement;
 ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
 and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
 layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; ``layout_4_congestion.png`` is

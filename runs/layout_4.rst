@@ -63,7 +63,7 @@ bank 6 it carries up to 119.5 ps of slew at SS to the copies' inputs. Those are 
 tree, not clock pins, so neither the specification's 60 ps nor sign-off bounds them, but they
 add delay: the mean insertion at SS rose by about 100 ps from layout-3 (80 ps of it already on
 leaf-1), and one port register (``out_data[223]``) now sits 32.9 ps from the mean at SS, over the
-closure issue's 30 ps aim. The port budgets count from the mean, so block timing does not move
+30 ps of the *HJE specification* (Clocks and clock gating). The port budgets count from the mean, so block timing does not move
 with it; the chip's clock tree must absorb the extra insertion delay, which the Liberty models
 carry.
 

@@ -86,7 +86,7 @@ The tree took 13.1 minutes and its hold step 10.2. Against layout-4:
 
 Spread registers need longer leaves: three times as many were split, the mean insertion at SS
 rose by another 52 ps, and hold repair added 23% more cells. The port registers came back within
-the closure issue's 30 ps of the mean.
+the 30 ps of the mean that the *HJE specification* (Clocks and clock gating) gives.
 
 Global route
 ------------

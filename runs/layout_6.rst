@@ -38,7 +38,8 @@ The M2 and M3 adjustments left fewer violations than layout-3 after every pass, 
 took 4 h 6 min against layout-3's 5 h 9 min (21% less), on 14 threads against 10. The estimate of
 *Layout run layout-5* (about 3 h 45 min) was 9% short. The routing-time target, a layout run and
 its sign-off within one working session, is missed: route alone takes four hours of the
-session's six, on a cached global route (about 1 h 40 min more from placement). Under jemalloc the
+session's six, on a cached global route (about 1 h 10 min more from placement: 72 min for
+layout-6's clock tree and global route, 66 min in *Release run release-1*). Under jemalloc the
 memory fell back between batches through all passes, and the route needed 4 GB less than
 layout-3's under glibc.
 
@@ -61,15 +62,16 @@ SS and hold -7.1 ps at FF:
 Global route had ended at +10.0 ps of hold (its margin) with every path repaired, so routing took
 up to 17 ps from these paths. The worst two are inside bank 6: the launching register's clock
 arrives at 275.0 ps at FF and the capturing slot_key register's at 385.5 ps, 110 ps apart, with
-96.9 ps of data path between them, all RVT cells. The views' clock report reads the clk_core
+96.9 ps of data path between them: three RVT gates behind an LVT launching flop (every flop of
+the design is LVT). The views' clock report reads the clk_core
 register arrivals at SS from 448.0 to 566.9 ps (mean 489.3 ps), a spread of 118.9 ps against
-the closure issue's 60 ps aim and layout-3's 64.6 ps; bank 6's slot_key registers lie at the
+the aim of about 60 ps (*HJE specification*, Clocks and clock gating) and layout-3's 64.6 ps; bank 6's slot_key registers lie at the
 late end. The input paths are the west port's stream registers against their port budgets.
 
 The ECO without metal (14 min 27 s, 4.5 GB peak: edit 5 min 38 s, router session 2 min 22 s
 with no net to route, check 6 min 26 s) found nothing to do for setup or slew, and swapped 4
-cells to a higher threshold for hold; the worst paths' cells are RVT already, the kit's highest
-threshold, so hold stayed at -7.1 ps (-13.4 ps in all by the ECO's count against the finish stage's
+cells to a higher threshold for hold; the worst paths' gates are RVT already, the kit's highest
+threshold, and their launching flop was not swapped, so hold stayed at -7.1 ps (-13.4 ps in all by the ECO's count against the finish stage's
 -26.5 ps; the two counts were not reconciled). No pin breaks the slew limit at any corner and no clock pin exceeds
 58 ps at TT in the ECO's report. Mending hold needs delay on the data paths, that is the metal
 ECO (``ECO_METAL = 1``), which has not run on this die under jemalloc.
@@ -139,7 +141,7 @@ session of its own under jemalloc on 8 threads, did not converge:
     1         g_bank[0].u_bank.u_request_fifo.entry_word[473]/SE (net9317)    35 min      37.9 GB
     2         g_bank[7].u_bank.u_request_fifo.entry_word[436]/SE (net9092)    80 min      38.3 GB
               525 violations after the first quarter, 857 at 70% of the first pass
-    3         stopped by hand at its start
+    3         stopped at its start
 
 Both pins are scan enable pins of request FIFO registers on nets that the edit did not touch, as
 the closing notes of the sign-off help warn. The router names such a pin only when the batch of
@@ -167,7 +169,8 @@ causes were found and fixed in the ECO's edit session:
 - The threshold swaps for hold looked cells up by the timer's names, which leave the brackets of
   flat names bare while the database escapes them, so every such cell was skipped without a
   word. With the lookup fixed, 23 data cells took a higher flavour (4 before).
-- The worst paths' cells are RVT already, so the data side could give no more. A new step swaps
+- The worst paths' gates are RVT already, so the data side gave no more (their LVT launching
+  flop was not swapped to RVT; that was not tried). A new step swaps
   the buffer that drives the capturing register's clock pin to a lower flavour (earlier capture)
   or the launching register's to a higher one (later launch). The flavours share their size and
   pins, so no wire changes. A swap stays only where the path gains, setup at SS stays at its
@@ -188,12 +191,14 @@ causes were found and fixed in the ECO's edit session:
     ... 13 more (bank 5's return skid, bank 6's request FIFO entries, the west port's leaves)
 
 The capture buffer of bank 6's slot_key registers (19 sinks) gave 5.1 ps and the launch buffer of
-request FIFO entry 1 (13 sinks) another 3.4 ps. Eight leaf buffers of the west port's registers
+request FIFO entry 1 (13 sinks) another 3.4 ps. Seven leaf buffers of the west port's registers
 went to SLVT for the input paths, which reached 3.7 ps or more in the ECO's timing against their
 15 ps margin. Sign-off then read +3.9 ps at ``in_data[47]``, so with the extraction read first the
-ECO and sign-off agree on the input paths within 0.2 ps. The views' clock report changed by 0.2 ps at most: port registers within 30.2 ps of
-the mean at SS, 23.4 ps at TT and 24.0 ps at FF, and the SS arrivals still spread from 448.0 to
-567.0 ps. The SLVT share rose from 1,324 to 1,332 cells (1.6%).
+ECO and sign-off agree on the input paths within 0.2 ps. The views' clock report moved by 2.2 ps at most (the latest
+arrival at FF, from 358.8 to 356.6 ps): port registers within 30.2 ps of the mean at SS, 23.4 ps
+at TT and 24.0 ps at FF, and the SS arrivals still spread from 448.0 to 567.0 ps. The worst
+clock slew inside the tree, at the input of ``clkbuf_3_1__f_g_bank[6].u_bank.gated_clk``, was
+172.8 ps at SS and 189.4 ps at FF before the ECO and 173.1 and 189.9 ps after it. The SLVT share rose from 1,324 to 1,332 cells (1.6%).
 
 The stage stopped at its time summary after the check session, since the recipe listed the
 attempts' time files before it removed the old ones (fixed in ``eba27bd``). Its last steps, the
@@ -237,7 +242,7 @@ Main figures (``runs/signoff.csv``):
 
 The same sign-off was then run from the main checkout, where the lock is beside it, on the same
 database (design, flow and configuration of ``eba27bd``, with the records of ``b5b21e1`` being
-written and ``signoff/pending`` empty as committed). It took 66 minutes and gave
+written and ``signoff/pending`` empty as committed). It took 63 minutes and gave
 ``SIGNOFF PASS hje: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the figures above; ``runs/signoff.csv`` is from this run.
 
 The own checks on the same database and netlist all passed: scan shift through every chain, the

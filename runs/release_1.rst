@@ -3,10 +3,10 @@ Release run release-1
 
 Release 1.0 is to be the commit at which, from a clean checkout, ``make signoff`` rebuilds the
 design to GDS and the views and gives SIGNOFF PASS at ``hje`` (or OPEN with only listed misses),
-with the own checks passing. The chain from an empty build folder takes about 7 h 40 min (1 h
+with the own checks passing. The chain from an empty build folder takes about 7 h 50 min (1 h
 20 min to global route, about 4 h 11 min of detailed route, and about 2 h 20 min of finish, ECO,
-views, sign-off, own checks and hand-off), more than a session's six hours, so the run is made in
-two parts on the stage checkpoints: each stage's stamp carries a key over the content of its
+views, sign-off, own checks and hand-off), longer than a six-hour working session, so the run is
+made in two parts on the stage checkpoints: each stage's stamp carries a key over the content of its
 scripts, settings and earlier stages (``make print-keys``), and a stage whose key is unchanged is
 not run again.
 
