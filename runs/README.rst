@@ -408,6 +408,17 @@ this table.
      - passes
      - 82,193
      - 13,980 cell area in a 63,282 die (sign-off)
+   * - ``release-1``
+     - ``3aa0280``
+     - ECO and views from a clean clone of ``b9a0d59`` (release run, before its sign-off): every
+       database to detailed route and the final one byte for byte layout-6's
+     - +26.0
+     - 0
+     - +1.4 at FF (views)
+     -
+     - router 0
+     - 82,193
+     -
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route
 trial*, *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock
