@@ -1,5 +1,6 @@
 # Hand-off to chip integration: GDS, abstract, Liberty and SPEF of each corner, netlist, the SDC of
-# each mode and the pin order, from the views stage, then read back once at the slow corner
+# each mode and the pin order, from the views stage, then read back once at the slow corner: the
+# block's Liberty models in a top against its netlist in the same top
 
 HANDOFF := build/handoff
 HANDOFF_MODES = func shift
@@ -32,6 +33,7 @@ handoff: $(VIEWS_DONE)
 	  | tee $(BUILD)/logs/9_handoff_$(mode).log;)
 	HANDOFF_VIEW=liberty $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_liberty.log; \
 	  HANDOFF_VIEW=netlist $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_netlist.log; \
+	  HANDOFF_VIEW=flat $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_flat.log; \
 	  HANDOFF_VIEW=model $(HANDOFF_OPENROAD) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_model.log \
 	    || readback=failed; \
 	  { echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \

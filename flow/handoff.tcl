@@ -165,11 +165,18 @@ if {$listed != $ports} {
 }
 
 # Liberty models. write_timing_model gives the supplies as signal inputs, which no netlist
-# connects, so they become power pins at the corner's voltage. Its setup and hold at the inputs
-# are taken at nominal delay (it sets the derates aside), so each becomes the value that
-# flow/handoff_margins.tcl found with the block's derates; its delay arcs stay nominal, for the
-# top's own derates.
+# connects, so they become power pins at the corner's voltage. It sets the derates aside, so its
+# setup and hold at the inputs are at nominal delay, and its delay arcs from each clock to each
+# output are single values without them; flow/handoff_margins.tcl finds each again with the
+# block's derates. The model takes the inputs' checks and each arc's latest path, and its early
+# copy (hje_CORNER_min.lib, read with read_liberty -min) the same checks and each arc's earliest
+# path, so that a top gives the instance no derate of its own. Each arc's table is replaced as
+# a whole, by the arrivals found at its loads; its transition tables stay the model's.
 set margin_slack_ps 0.5
+proc table_line {line values} {
+  regexp {^(\s*values\(")[^"]+("\);)$} $line -> head tail
+  return "$head[join [lmap value $values { format %.5f $value }] {, }]$tail"
+}
 foreach corner $::env(VIEWS_CORNERS) {
   set stream [open $views/hje_$corner.lib]
   set liberty [read $stream]
@@ -203,35 +210,86 @@ foreach corner $::env(VIEWS_CORNERS) {
     lset lines $index [format "%s%.5f%s" $head [expr {max($value, $model)}] $tail]
     incr replaced
   }
-  set liberty [join $lines "\n"]
   if {!$replaced} {
     lappend failures "hje_$corner.lib: no input check took the derates"
   }
   puts "hje_$corner.lib: $replaced input checks with the block's derates, $kept left at the model's value"
-  if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty line indent voltage]} {
-    lappend failures "hje_$corner.lib gives no voltage"
-    continue
-  }
-  set maps {}
-  dict for {name type} $supply_types {
-    set level [expr {$type eq "power" ? $voltage : 0.0}]
-    lappend maps "${indent}voltage_map ($name, $level);"
-    set pin "    pin(\"$name\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
-    set power_pin "    pg_pin(\"$name\") {\n      voltage_name : $name;\n      pg_type : primary_$type;\n    }"
-    if {[string first $pin $liberty] < 0} {
-      lappend failures "hje_$corner.lib has no input pin $name"
+
+  # Delay arcs: the latest arrival in the model, the earliest in its early copy
+  set arrivals {}
+  set stream [open $::env(HANDOFF_CHECK_DIR)/arcs_$corner.tsv]
+  gets $stream
+  while {[gets $stream row] >= 0} {
+    lassign [split $row \t] port clock edge load model latest earliest
+    if {$latest ne "-"} {
+      dict set arrivals $port $clock $edge [format %.5f $load] [list $model $latest $earliest]
     }
-    set liberty [string map [list $pin $power_pin] $liberty]
   }
-  set liberty [string map [list $line "$line\n[join $maps \n]"] $liberty]
-  set note [join [list "/* Written by flow/handoff.tcl from write_timing_model at $corner." \
-    "   Setup and hold at the inputs include the block's on-chip variation: late data and early" \
-    "   clock for setup, early data and late clock for hold. Give them no check derate." \
-    "   Delay arcs and clock tree paths are at nominal delay, each from the block's longest path;" \
-    "   HJE integration notes, Timing, give the instance derates that the read-back used. */" ""] "\n"]
-  set stream [open $handoff/hje_$corner.lib w]
-  puts -nonewline $stream $note$liberty
   close $stream
+  set early_lines $lines
+  set arcs 0
+  dict for {index arc} [output_arc_lines $lines] {
+    lassign $arc port clock edge loads values
+    set latest {}
+    set earliest {}
+    foreach load $loads model $values {
+      set key [list $port $clock $edge [format %.5f $load]]
+      if {![dict exists $arrivals {*}$key]} {
+        lappend failures "hje_$corner.lib: the arc from $clock to $port ($edge) at $load fF was not found again"
+        break
+      }
+      lassign [dict get $arrivals {*}$key] - late early
+      if {!($early > 0 && $late >= $early)} {
+        lappend failures [format "hje_%s.lib: the arc from %s to %s (%s) at %s fF has the earliest path at %s ps and the latest at %s ps" \
+          $corner $clock $port $edge $load $early $late]
+      }
+      lappend latest $late
+      lappend earliest $early
+    }
+    if {[llength $latest] != [llength $loads]} continue
+    lset lines $index [table_line [lindex $lines $index] $latest]
+    lset early_lines $index [table_line [lindex $early_lines $index] $earliest]
+    incr arcs
+  }
+  if {!$arcs} {
+    lappend failures "hje_$corner.lib: no delay arc took the derates"
+  }
+  puts "hje_$corner.lib: $arcs delay arcs with the block's derates"
+
+  foreach variant {"" _min} variant_lines [list $lines $early_lines] {
+    set name hje_$corner$variant
+    set liberty [join $variant_lines "\n"]
+    if {![regsub {library \(hje_\w+\)} $liberty "library ($name)" liberty]} {
+      lappend failures "$name.lib has no library name"
+    }
+    if {![regexp {\n([ \t]*)nom_voltage\s*:\s*([0-9.]+)\s*;} $liberty line indent voltage]} {
+      lappend failures "$name.lib gives no voltage"
+      continue
+    }
+    set maps {}
+    dict for {supply type} $supply_types {
+      set level [expr {$type eq "power" ? $voltage : 0.0}]
+      lappend maps "${indent}voltage_map ($supply, $level);"
+      set pin "    pin(\"$supply\") {\n      direction : input;\n      capacitance : 0.0000;\n    }"
+      set power_pin "    pg_pin(\"$supply\") {\n      voltage_name : $supply;\n      pg_type : primary_$type;\n    }"
+      if {[string first $pin $liberty] < 0} {
+        lappend failures "$name.lib has no input pin $supply"
+      }
+      set liberty [string map [list $pin $power_pin] $liberty]
+    }
+    set liberty [string map [list $line "$line\n[join $maps \n]"] $liberty]
+    set paths [expr {$variant eq "" ? "latest path (late clock and data), for setup" : \
+      "earliest path (early clock and data), for hold: read it with read_liberty -min"}]
+    set note [join [list "/* Written by flow/handoff.tcl from write_timing_model at $corner." \
+      "   Setup and hold at the inputs include the block's on-chip variation: late data and early" \
+      "   clock for setup, early data and late clock for hold. Each delay arc from a clock to an" \
+      "   output is the block's $paths." \
+      "   Give the instance no derate of its own (HJE integration notes, Timing). Clock tree" \
+      "   paths are at nominal delay. */" ""] "\n"]
+    set stream [open $handoff/$name.lib w]
+    puts -nonewline $stream $note$liberty
+    close $stream
+  }
 }
 
 # Placement grid: where a copy's origin must sit, modulo the track pitch, so that its pins land

@@ -1,7 +1,10 @@
-# Read-back of the hand-off at the slow corner in functional mode: the block's own netlist with
-# its parasitics in sta, then the block's abstract and Liberty model as an instance in a top in
-# OpenROAD, both under the same constraints. Run once for each view; the model's run compares the
-# two.
+# Read-back of the hand-off at the slow corner in functional mode. The block's own netlist with
+# its parasitics in sta under the block's constraints gives the clock figures that a top is
+# balanced to. Then a top with one register of its own on each clock, balanced to the block's
+# mean, holds the block twice: as its netlist with parasitics (flat, in sta) and as its abstract
+# and Liberty models (in OpenROAD), both under the hand-off's functional constraints with the
+# port budgets counted from the top's registers. The model's slack must match the flat top's.
+# Run once for each view; the model's run compares them.
 set handoff $::env(HANDOFF)
 set work $::env(HANDOFF_CHECK_DIR)
 set view $::env(HANDOFF_VIEW)
@@ -11,9 +14,11 @@ file mkdir $work
 # several models of the block would time it with the last one read
 if {$view eq "liberty"} {
   foreach corner $::env(VIEWS_CORNERS) {
-    read_liberty $handoff/hje_$corner.lib
-    set pins [get_lib_pins hje_$corner/hje/*]
-    puts "hje_$corner.lib: [llength $pins] pins"
+    foreach name [list hje_$corner hje_${corner}_min] {
+      read_liberty $handoff/$name.lib
+      set pins [get_lib_pins $name/hje/*]
+      puts "$name.lib: [llength $pins] pins"
+    }
   }
   exit
 }
@@ -50,6 +55,56 @@ proc worst {direction ports side} {
   return $worst
 }
 
+# The top: the block, and on each clock a register whose clock passes a buffer with the block's
+# mean insertion delay after its clock pin, as the top's registers next to the block would be
+# balanced
+proc write_top {path declarations clocks} {
+  set names [lmap {- direction range name} $declarations { set name }]
+  set stream [open $path w]
+  puts $stream "module hje_top ([join $names {, }]);"
+  foreach {- direction range name} $declarations {
+    puts $stream "  $direction $range$name;"
+  }
+  puts $stream "  hje u_hje ([join [lmap name $names { string cat ".$name" "($name)" }] {, }]);"
+  foreach {- clock mean at_loads} $clocks {
+    puts $stream "  wire ${clock}_reference;"
+    puts $stream "  $::env(HANDOFF_REFERENCE_BUFFER) u_${clock}_buffer (.A($clock), .Y(${clock}_reference));"
+    puts $stream "  $::env(HANDOFF_REFERENCE_REGISTER) u_${clock}_reference (.CLK(${clock}_reference));"
+  }
+  puts $stream "endmodule"
+  close $stream
+}
+
+# The hand-off's functional constraints for the top: each port budget counts from the top's
+# register on its clock in place of the block's register at the mean
+proc top_constraints {handoff work} {
+  set stream [open $handoff/hje_func.sdc]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set moved 0
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^current_design } $line]} continue
+    if {[string first "-reference_pin" $line] >= 0} {
+      if {![regexp {\-clock \[get_clocks \{(\w+)\}\]} $line -> clock] || \
+        ![regsub {\-reference_pin \[get_pins \{[^\}]+\}\]} $line "-reference_pin \[get_pins u_${clock}_reference/CLK\]" line]} {
+        error "hje_func.sdc: a port budget whose reference can't be moved: $line"
+      }
+      incr moved
+    }
+    lappend kept $line
+  }
+  if {!$moved} {
+    error "hje_func.sdc: no port budget with a reference register"
+  }
+  set path $work/hje_top_func.sdc
+  set stream [open $path w]
+  puts $stream [join $kept "\n"]
+  close $stream
+  puts "hje_func.sdc: $moved port budgets moved to the top's registers"
+  return $path
+}
+
 if {$view eq "netlist"} {
   read_verilog $handoff/hje.v
   link_design hje
@@ -75,61 +130,64 @@ if {$view eq "netlist"} {
     puts $stream [format "clock %s %.3f %.3f" $clock $mean [sta::time_sta_ui $at_loads]]
   }
 } else {
-  read_liberty $handoff/hje_SS.lib
-
-  # The abstract makes the block a macro, which the port budgets' mean clock arrival leaves out
-  foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $handoff/hje.lef] {
-    read_lef $lef
-  }
-
-  # A top with the block and one register of its own on each clock, which the port budgets count
-  # from. Each register's clock passes a buffer whose delay is the block's mean insertion delay
-  # after its clock pin, as the top's registers next to the block would be balanced.
   set stream [open $work/netlist.txt]
   set measured [read $stream]
   close $stream
   set clocks [regexp -all -inline -line {^clock (\S+) (\S+) (\S+)$} $measured]
+  if {![llength $clocks]} {
+    error "netlist.txt gives no clock figures"
+  }
   set top $work/hje_top.v
-  set stream [open $top w]
-  set names [lmap {- direction range name} $declarations { set name }]
-  puts $stream "module hje_top ([join $names {, }]);"
-  foreach {- direction range name} $declarations {
-    puts $stream "  $direction $range$name;"
-  }
-  puts $stream "  hje u_hje ([join [lmap name $names { string cat ".$name" "($name)" }] {, }]);"
-  foreach {- clock mean at_loads} $clocks {
-    puts $stream "  wire ${clock}_reference;"
-    puts $stream "  $::env(HANDOFF_REFERENCE_BUFFER) u_${clock}_buffer (.A($clock), .Y(${clock}_reference));"
-    puts $stream "  $::env(HANDOFF_REFERENCE_REGISTER) u_${clock}_reference (.CLK(${clock}_reference));"
-  }
-  puts $stream "endmodule"
-  close $stream
-  read_verilog $top
-  link_design hje_top
-  set linked [get_full_name [get_lib_cells -of_objects [get_cells u_hje]]]
-  if {$linked ne "hje_SS/hje"} {
-    error "the block is linked to $linked, not the slow model"
+  write_top $top $declarations $clocks
+  if {$view eq "flat"} {
+    read_verilog $handoff/hje.v
+    read_verilog $top
+    link_design hje_top
+    read_spef -path u_hje $handoff/hje_SS.spef
+  } else {
+    # The model, and its early copy for the earliest paths
+    read_liberty $handoff/hje_SS.lib
+    read_liberty -min $handoff/hje_SS_min.lib
+    foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $handoff/hje.lef] {
+      read_lef $lef
+    }
+    read_verilog $top
+    link_design hje_top
+    set linked [get_full_name [get_lib_cells -of_objects [get_cells u_hje]]]
+    if {$linked ne "hje_SS/hje"} {
+      error "the block is linked to $linked, not the slow model"
+    }
   }
   foreach {- clock mean at_loads} $clocks {
     set delay [expr {$mean - $at_loads}]
     set_assigned_delay -cell -from [get_pins u_${clock}_buffer/A] -to [get_pins u_${clock}_buffer/Y] $delay
     dict set insertion $clock $delay
   }
-
-  set ::clock_tree_built 1
-  source constraints/func.sdc
-  set_propagated_clock [all_clocks]
-
-  # The model's delay arcs are nominal, from the block's longest paths (write_timing_model sets
-  # the derates aside), and its input checks carry the block's derates (flow/handoff_margins.tcl).
-  # The instance takes no late derate, since the netlist's output paths get back the pessimism of
-  # the clock path that they share with the reference register, and an early one of 0.95/1.05,
-  # since the longest path's arc also stands for the shortest.
-  set_timing_derate -late -cell_delay 1.0 [get_cells u_hje]
-  set_timing_derate -early -cell_delay [expr {0.95 / 1.05}] [get_cells u_hje]
-  set stream [open $work/model.txt w]
+  source [top_constraints $handoff $work]
+  if {$view eq "model"} {
+    # The models carry the block's on-chip variation, so the instance takes no derate
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_hje]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_hje]
+  }
+  # Arrivals at the reference registers, midway between early and late, once timing has run
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set stream [open $work/$view.txt w]
   foreach {- clock mean at_loads} $clocks {
-    puts $stream [format "clock %s %.3f %.3f" $clock [mean_clock_arrival $clock] $at_loads]
+    set pin [get_pins u_${clock}_reference/CLK]
+    set times {}
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        lappend times [[$paths next] arrival]
+      }
+      $paths finish
+    }
+    if {![llength $times]} {
+      error "no clock arrives at u_${clock}_reference"
+    }
+    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+    puts $stream [format "clock %s %.3f %.3f" $clock [sta::time_sta_ui $middle] $at_loads]
   }
 }
 
@@ -138,7 +196,7 @@ foreach {group selection} $groups {
   puts $stream [format "group %s %s %s" $group [worst $direction $ports max] [worst $direction $ports min]]
 }
 close $stream
-if {$view eq "netlist"} {
+if {$view ne "model"} {
   exit
 }
 
@@ -153,37 +211,43 @@ proc figures {file kind} {
   }
   return $found
 }
-set netlist [figures $work/netlist.txt group]
+set block [figures $work/netlist.txt group]
+set flat [figures $work/flat.txt group]
 set model [figures $work/model.txt group]
 set netlist_clocks [figures $work/netlist.txt clock]
+set flat_clocks [figures $work/flat.txt clock]
 set model_clocks [figures $work/model.txt clock]
 set tolerance $::env(HANDOFF_TOLERANCE_PS)
 set failures {}
-set lines [list "Read-back at SS, func mode: worst slack (ps) by port group" \
-  [format "%-13s %9s %9s %7s   %9s %9s %7s" group "setup" "model" "diff" "hold" "model" "diff"]]
+set lines [list "Read-back at SS, func mode: worst slack (ps) by port group; the model is compared with the" \
+  "flat top, the block alone is shown for reference (its port budgets count from a register inside it)" \
+  [format "%-13s %9s %9s %9s %7s   %9s %9s %9s %7s" group "setup" "" "" "" "hold" "" "" ""] \
+  [format "%-13s %9s %9s %9s %7s   %9s %9s %9s %7s" "" "alone" "flat" "model" "diff" "alone" "flat" "model" "diff"]]
 foreach group [dict keys $groups] {
   set row [format "%-13s" $group]
   foreach index {0 1} check {setup hold} {
-    set one [lindex [dict get $netlist $group] $index]
+    set alone [lindex [dict get $block $group] $index]
+    set one [lindex [dict get $flat $group] $index]
     set other [lindex [dict get $model $group] $index]
+    set alone [expr {$alone eq "" ? "none" : [format %.1f $alone]}]
     if {$one eq "" || $other eq ""} {
-      append row [format " %9s %9s %7s  " [expr {$one eq "" ? "none" : $one}] [expr {$other eq "" ? "none" : $other}] -]
+      append row [format " %9s %9s %9s %7s  " $alone [expr {$one eq "" ? "none" : $one}] [expr {$other eq "" ? "none" : $other}] -]
       if {$one ne $other} {
         lappend failures "$group $check: a path in only one view"
       }
       continue
     }
     set difference [expr {$other - $one}]
-    append row [format " %9.1f %9.1f %+7.1f  " $one $other $difference]
+    append row [format " %9s %9.1f %9.1f %+7.1f  " $alone $one $other $difference]
     if {abs($difference) > $tolerance} {
-      lappend failures [format "%s %s: the model differs by %+.1f ps" $group $check $difference]
+      lappend failures [format "%s %s: the model differs from the flat top by %+.1f ps" $group $check $difference]
     }
   }
   lappend lines $row
 }
 dict for {clock value} $insertion {
-  lappend lines [format "%s: mean register clock arrival %.1f ps in the netlist, %.1f ps at the top's reference register" \
-    $clock [lindex [dict get $netlist_clocks $clock] 0] [lindex [dict get $model_clocks $clock] 0]]
+  lappend lines [format "%s: mean register clock arrival %.1f ps in the block alone; the top's reference register at %.1f ps (flat) and %.1f ps (model)" \
+    $clock [lindex [dict get $netlist_clocks $clock] 0] [lindex [dict get $flat_clocks $clock] 0] [lindex [dict get $model_clocks $clock] 0]]
 }
 foreach failure $failures {
   lappend lines "FAIL $failure"

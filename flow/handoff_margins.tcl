@@ -7,6 +7,12 @@
 # setup, early data and late clock for hold. The top takes the result without a check derate.
 # Writes build/flow/handoff_check/margins_CORNER.tsv: port, clock, check, input edge, the
 # model's value and the value with the derates (ps).
+# The model's delay arcs, from a clock to an output, are likewise taken without the derates, one
+# value for the latest and the earliest path alike, so each is found again at every load of its
+# table with the derates: the latest path (late clock and data) for the model, and the earliest
+# (early clock and data) for its early copy, which a top reads for hold. Each counts from the
+# clock's edge at the block's clock pin, with no driver on that pin. Writes build/flow/handoff_check/arcs_CORNER.tsv: port,
+# clock, output edge, load (fF), the model's value, the latest and the earliest arrival (ps).
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] liberty_checks.tcl]
 read_timing_views
@@ -85,11 +91,75 @@ foreach clock [lsort -unique [concat {*}[lmap {port clocks} $checks { dict keys 
     }
   }
 }
-if {!$found} {
-  error "hje_$corner.lib: no input check was found again with the derates"
+# A table of what was found again, which fails when nothing was
+proc write_found {path header rows count what} {
+  if {!$count} {
+    error "hje_$::corner.lib: no $what was found again with the derates"
+  }
+  set stream [open $path w]
+  puts $stream [join $header \t]
+  puts $stream [join $rows "\n"]
+  close $stream
 }
-set stream [open $work/margins_$corner.tsv w]
-puts $stream "port\tclock\tcheck\tinput_edge\tmodel_ps\twith_derates_ps"
-puts $stream [join $rows "\n"]
-close $stream
+write_found $work/margins_$corner.tsv {port clock check input_edge model_ps with_derates_ps} $rows $found \
+  "input check"
 puts "hje_$corner.lib: $found input checks found again with the derates ($work/margins_$corner.tsv)"
+
+# Delay arcs: the output's arrival from the clock's edge at the port, at each load of the table,
+# on the latest and on the earliest path
+set arcs {}
+dict for {index arc} [output_arc_lines [split $liberty "\n"]] {
+  lassign $arc port clock edge loads values
+  dict set arcs $port $clock $edge [list $loads $values]
+}
+if {![dict size $arcs]} {
+  error "no delay arcs found in hje_$corner.lib"
+}
+set outputs [dict keys $arcs]
+foreach clock [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $clocks }]]] {
+  set ports [lmap {port clocks} $arcs { if {![dict exists $clocks $clock]} continue; set port }]
+  set_output_delay -clock $clock -add_delay 0 [get_ports $ports]
+  puts "$clock: [llength $ports] outputs with delay arcs"
+}
+proc arrival {clock edge port side} {
+  set found ""
+  foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side \
+    -group_path_count 1 -endpoint_path_count 1] {
+    set time [sta::time_sta_ui [$end data_arrival_time]]
+    if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+      set found $time
+    }
+  }
+  return $found
+}
+set all_loads [lsort -real -unique [concat {*}[lmap {port clocks} $arcs {
+  concat {*}[lmap {clock edges} $clocks { concat {*}[lmap {edge table} $edges { lindex $table 0 }] }]
+}]]]
+set rows {}
+set measured 0
+set missing 0
+foreach load $all_loads {
+  set_load $load [get_ports $outputs]
+  dict for {port clocks} $arcs {
+    dict for {clock edges} $clocks {
+      dict for {edge table} $edges {
+        lassign $table loads values
+        set position [lsearch -real $loads $load]
+        if {$position < 0} continue
+        set late [arrival $clock $edge $port max]
+        set early [arrival $clock $edge $port min]
+        if {$late eq "" || $early eq ""} {
+          incr missing
+          lappend rows [format "%s\t%s\t%s\t%s\t%s\t-\t-" $port $clock $edge $load [lindex $values $position]]
+          continue
+        }
+        lappend rows [format "%s\t%s\t%s\t%s\t%s\t%.5f\t%.5f" $port $clock $edge $load \
+          [lindex $values $position] $late $early]
+        incr measured
+      }
+    }
+  }
+}
+write_found $work/arcs_$corner.tsv {port clock output_edge load_ff model_ps latest_ps earliest_ps} $rows \
+  $measured "delay arc"
+puts "hje_$corner.lib: $measured delay arc values found again with the derates, $missing without a path ($work/arcs_$corner.tsv)"

@@ -26,3 +26,44 @@ proc input_check_lines {lines} {
   }
   return $found
 }
+
+# The delay arcs from a clock to an output of such a model: for each line that holds the values
+# of one, its index in the list of the file's lines, and the port, related clock, the output's
+# edge (rise or fall), the table's loads (fF) and its values (ps)
+proc output_arc_lines {lines} {
+  set found {}
+  set port ""
+  set clock ""
+  set arc 0
+  set edge ""
+  set loads {}
+  set index -1
+  foreach line $lines {
+    incr index
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> port]} {
+      set clock ""
+      set arc 0
+      set edge ""
+    } elseif {[regexp {^\s*related_pin : "(\w+)";$} $line -> clock]} {
+      set arc 0
+      set edge ""
+    } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+      set arc [expr {$type eq "rising_edge"}]
+    } elseif {$arc && [regexp {^\s*cell_(rise|fall)\((\w+)\) \{$} $line -> edge template]} {
+      set loads {}
+      if {$template eq "scalar"} {
+        error "line [expr {$index + 1}]: the arc from $clock to $port has no load index"
+      }
+    } elseif {$edge ne "" && [regexp {^\s*index_1\("([^"]+)"\);$} $line -> text]} {
+      set loads [lmap value [split $text ,] { string trim $value }]
+    } elseif {$edge ne "" && [regexp {^\s*values\("([^"]+)"\);$} $line -> text]} {
+      set values [lmap value [split $text ,] { string trim $value }]
+      if {[llength $values] != [llength $loads]} {
+        error "line [expr {$index + 1}]: the arc from $clock to $port has [llength $values] values for [llength $loads] loads"
+      }
+      dict set found $index [list $port $clock $edge $loads $values]
+      set edge ""
+    }
+  }
+  return $found
+}
