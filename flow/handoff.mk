@@ -1,6 +1,6 @@
 # Hand-off to chip integration: GDS, abstract, Liberty and SPEF of each corner, netlist, the SDC of
-# each mode and the pin order, from the views stage, then read back once at the slow corner: the
-# block's Liberty models in a top against its netlist in the same top
+# each mode and the pin order, from the views stage, then read back at each corner: the block's
+# Liberty models in a top against its netlist in the same top
 
 HANDOFF := build/handoff
 HANDOFF_MODES = func shift
@@ -32,11 +32,12 @@ handoff: $(VIEWS_DONE)
 	$(foreach mode,$(HANDOFF_MODES),HANDOFF_MODE=$(mode) $(HANDOFF_OPENROAD) flow/handoff_sdc.tcl 2>&1 \
 	  | tee $(BUILD)/logs/9_handoff_$(mode).log;)
 	HANDOFF_VIEW=liberty $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_liberty.log; \
-	  HANDOFF_VIEW=netlist $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_netlist.log; \
-	  HANDOFF_VIEW=flat $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_flat.log; \
-	  HANDOFF_VIEW=model $(HANDOFF_OPENROAD) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_model.log \
-	    || readback=failed; \
+	  $(foreach corner,$(VIEWS_CORNERS),export HANDOFF_CORNER=$(corner) LIB_FILES="$(views_libs_$(corner))"; \
+	  HANDOFF_VIEW=netlist $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_netlist_$(corner).log; \
+	  HANDOFF_VIEW=flat $(HANDOFF_STA) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_flat_$(corner).log; \
+	  HANDOFF_VIEW=model $(HANDOFF_OPENROAD) flow/handoff_check.tcl 2>&1 | tee $(BUILD)/logs/9_handoff_model_$(corner).log \
+	    || readback="$$readback $(corner)";) \
 	  { echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- . || echo ' with local changes')"; \
 	    (cd $(HANDOFF) && sha1sum $$(ls | grep -v manifest.txt)); } > $(HANDOFF)/manifest.txt; \
 	  cat $(HANDOFF)/manifest.txt; \
-	  if [ -n "$$readback" ]; then echo "handoff: the read-back failed (build/handoff/readback_SS.txt)"; exit 1; fi
+	  if [ -n "$$readback" ]; then echo "handoff: the read-back failed at$$readback (build/handoff/readback_*.txt)"; exit 1; fi

@@ -1,10 +1,10 @@
-# Read-back of the hand-off at the slow corner in functional mode. The block's own netlist with
+# Read-back of the hand-off at one corner in functional mode. The block's own netlist with
 # its parasitics in sta under the block's constraints gives the clock figures that a top is
 # balanced to. Then a top with one register of its own on each clock, balanced to the block's
 # mean, holds the block twice: as its netlist with parasitics (flat, in sta) and as its abstract
 # and Liberty models (in OpenROAD), both under the hand-off's functional constraints with the
 # port budgets counted from the top's registers. The model's slack must match the flat top's.
-# Run once for each view; the model's run compares them.
+# Run once for each view at each corner, one corner a session; the model's run compares them.
 set handoff $::env(HANDOFF)
 set work $::env(HANDOFF_CHECK_DIR)
 set view $::env(HANDOFF_VIEW)
@@ -23,6 +23,7 @@ if {$view eq "liberty"} {
   exit
 }
 
+set corner $::env(HANDOFF_CORNER)
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty $lib
 }
@@ -108,14 +109,14 @@ proc top_constraints {handoff work} {
 if {$view eq "netlist"} {
   read_verilog $handoff/hje.v
   link_design hje
-  read_spef $handoff/hje_SS.spef
+  read_spef $handoff/hje_$corner.spef
   set ::clock_tree_built 1
   source constraints/func.sdc
   set_propagated_clock [all_clocks]
 
   # Mean register clock arrival, which the port budgets count from, and the arrival at the
   # clock net's loads, where the model's arcs start
-  set stream [open $work/netlist.txt w]
+  set stream [open $work/netlist_$corner.txt w]
   foreach clock {clk_core clk_reg} {
     set mean [mean_clock_arrival $clock]
     set loads [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
@@ -130,12 +131,12 @@ if {$view eq "netlist"} {
     puts $stream [format "clock %s %.3f %.3f" $clock $mean [sta::time_sta_ui $at_loads]]
   }
 } else {
-  set stream [open $work/netlist.txt]
+  set stream [open $work/netlist_$corner.txt]
   set measured [read $stream]
   close $stream
   set clocks [regexp -all -inline -line {^clock (\S+) (\S+) (\S+)$} $measured]
   if {![llength $clocks]} {
-    error "netlist.txt gives no clock figures"
+    error "netlist_$corner.txt gives no clock figures"
   }
   set top $work/hje_top.v
   write_top $top $declarations $clocks
@@ -143,19 +144,19 @@ if {$view eq "netlist"} {
     read_verilog $handoff/hje.v
     read_verilog $top
     link_design hje_top
-    read_spef -path u_hje $handoff/hje_SS.spef
+    read_spef -path u_hje $handoff/hje_$corner.spef
   } else {
     # The model, and its early copy for the earliest paths
-    read_liberty $handoff/hje_SS.lib
-    read_liberty -min $handoff/hje_SS_min.lib
+    read_liberty $handoff/hje_$corner.lib
+    read_liberty -min $handoff/hje_${corner}_min.lib
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $handoff/hje.lef] {
       read_lef $lef
     }
     read_verilog $top
     link_design hje_top
     set linked [get_full_name [get_lib_cells -of_objects [get_cells u_hje]]]
-    if {$linked ne "hje_SS/hje"} {
-      error "the block is linked to $linked, not the slow model"
+    if {$linked ne "hje_$corner/hje"} {
+      error "the block is linked to $linked, not the model of $corner"
     }
   }
   foreach {- clock mean at_loads} $clocks {
@@ -172,7 +173,7 @@ if {$view eq "netlist"} {
   # Arrivals at the reference registers, midway between early and late, once timing has run
   sta::worst_slack -max
   sta::worst_slack -min
-  set stream [open $work/$view.txt w]
+  set stream [open $work/${view}_$corner.txt w]
   foreach {- clock mean at_loads} $clocks {
     set pin [get_pins u_${clock}_reference/CLK]
     set times {}
@@ -211,15 +212,15 @@ proc figures {file kind} {
   }
   return $found
 }
-set block [figures $work/netlist.txt group]
-set flat [figures $work/flat.txt group]
-set model [figures $work/model.txt group]
-set netlist_clocks [figures $work/netlist.txt clock]
-set flat_clocks [figures $work/flat.txt clock]
-set model_clocks [figures $work/model.txt clock]
+set block [figures $work/netlist_$corner.txt group]
+set flat [figures $work/flat_$corner.txt group]
+set model [figures $work/model_$corner.txt group]
+set netlist_clocks [figures $work/netlist_$corner.txt clock]
+set flat_clocks [figures $work/flat_$corner.txt clock]
+set model_clocks [figures $work/model_$corner.txt clock]
 set tolerance $::env(HANDOFF_TOLERANCE_PS)
 set failures {}
-set lines [list "Read-back at SS, func mode: worst slack (ps) by port group; the model is compared with the" \
+set lines [list "Read-back at $corner, func mode: worst slack (ps) by port group; the model is compared with the" \
   "flat top, the block alone is shown for reference (its port budgets count from a register inside it)" \
   [format "%-13s %9s %9s %9s %7s   %9s %9s %9s %7s" group "setup" "" "" "" "hold" "" "" ""] \
   [format "%-13s %9s %9s %9s %7s   %9s %9s %9s %7s" "" "alone" "flat" "model" "diff" "alone" "flat" "model" "diff"]]
@@ -253,7 +254,7 @@ foreach failure $failures {
   lappend lines "FAIL $failure"
 }
 lappend lines "read-back: [expr {[llength $failures] ? "FAIL" : "PASS"}] (tolerance $tolerance ps)"
-set stream [open $handoff/readback_SS.txt w]
+set stream [open $handoff/readback_$corner.txt w]
 puts $stream [join $lines "\n"]
 close $stream
 puts [join $lines "\n"]
