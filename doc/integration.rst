@@ -9,8 +9,9 @@ behaviour at the ports is given in the *HJE interface*, and the structure behind
 
 Figures marked *layout-6* come from layout run layout-6 after its ECO by clock skew, at commit
 ``eba27bd``. That ECO swapped 16 clock buffers and 23 data cells to other threshold flavours and
-changed no wire. The views were built with ``make handoff`` at commit ``746dd72`` from its final
-database (the manifest names that commit). The views stage and every stage before it have the
+changed no wire. The hand-off views and their read-back come from the release run's ``make
+signoff`` at commit ``8584cb6`` (*Release run release-1*), whose final database is byte for byte
+layout-6's (the manifest names that commit). The views stage and every stage before it have the
 same keys at both commits. Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
@@ -37,8 +38,12 @@ with one corner loaded, so that no corner takes another's delays.
        only, and ``SYMMETRY X Y``.
    * - ``hje_SS.lib``, ``hje_TT.lib``, ``hje_FF.lib``
      - ``write_timing_model`` at each corner on the routed database with its extracted
-       parasitics and the functional constraints, with the supplies turned into power pins and
-       the input checks found again with the block's OCV (see Timing)
+       parasitics and the functional constraints, with the supplies turned into power pins, the
+       input checks found again with the block's OCV and each delay arc replaced by the latest
+       path with the OCV (see Timing)
+   * - ``hje_SS_min.lib``, ``hje_TT_min.lib``, ``hje_FF_min.lib``
+     - early copy of each model, for the minimum library: the same, with each delay arc
+       replaced by the earliest path with the OCV
    * - ``hje.v``
      - final netlist, without taps, fill and supply connections
    * - ``hje_SS.spef``, ``hje_TT.spef``, ``hje_FF.spef``
@@ -53,8 +58,8 @@ with one corner loaded, so that no corner takes another's delays.
      - origin phase of a copy in each orientation (see Placing two copies)
    * - ``clock_arrival_func.txt``, ``clock_arrival_shift.txt``
      - mean clock arrival at the registers at SS in each mode, which the port budgets count from
-   * - ``readback_SS.txt``
-     - the read-back timing comparison (see Timing)
+   * - ``readback_SS.txt``, ``readback_TT.txt``, ``readback_FF.txt``
+     - the read-back timing comparison at each corner (see Timing)
    * - ``manifest.txt``
      - commit of the build and a checksum of every file
 
@@ -250,94 +255,113 @@ Every stream input lands in a register at the edge and every stream output leave
 except ``out_ready``, which drives the load enable of the output register (about 525 enables)
 in its own cycle.
 
-``write_timing_model`` sets the constraints' derates aside while it builds a model, so it takes
-every path at nominal delay. Its delay arcs (clock to output, and the clock tree paths) keep those
-nominal values, each from the block's longest path; the models hold no separate early arc. Its
-setup and hold at each input would take the input's data and the capture register's clock at
-nominal delay as well, and read the inputs up to 48.6 ps better than the netlist at SS.
-``make handoff`` therefore finds each of these checks again with the block's 5% OCV, one corner a
-session (``flow/handoff_margins.tcl``): late data and early clock for setup, early data and late
-clock for hold, against the register's own setup or hold, as the model takes them otherwise. It
-writes those values into the hand-off models, 1,136 input checks at each corner, which at SS lie
-7 to 40 ps above the nominal ones. The four checks of the reset inputs, which the constraints
-bound by exceptions, keep the model's values (see below). Each model says so in a comment at its
-head.
+``write_timing_model`` sets the constraints' derates aside while it builds a model. Its setup
+and hold at each input would take the input's data and the capture register's clock at nominal
+delay, which read the inputs up to 48.6 ps better than the netlist at SS, and its delay arcs hold
+one table for each clock-to-output arc, which stands for the latest and the earliest path alike.
+``make handoff`` therefore finds each input check and each delay arc again with the block's 5% OCV,
+one corner a session (``flow/handoff_margins.tcl``):
 
-A chip session should therefore give the models' input checks no check derate. For the delay
-arcs, the read-back below gave its instance of the slow model a late derate of 1.0 and an early
-one of 0.905 (0.95 / 1.05), with which the stream outputs agreed with the netlist within 5 ps at
-SS. That
-pair is fitted to this block, not derived: the late derate of 1.0 stands in for the netlist's
-credit on the clock path that an output shares with the port budgets' reference register, and
-the early one for the shortest path to each output, which the single arc does not hold. With the
-chip's own 5% OCV on the instance in place of that pair, the read-back's outputs came out 25.4
-to 33.4 ps pessimistic in setup and 24.6 to 31.9 ps optimistic in hold (a trial on layout-6's
-views with the hand-off models of commit ``746dd72`` and the read-back's instance derates taken
-out, not repeated by ``make handoff``).
+- Input checks: late data and early clock for setup, early data and late clock for hold, against
+  the register's own setup or hold, as the model takes them otherwise. There are 1,136 at each
+  corner; at SS they lie 7.4 to 40.2 ps above the model's own values (5.5 to 29.1 ps at TT, 4.5
+  to 23.4 ps at FF). The four checks of the reset inputs, which the constraints bound by
+  exceptions, keep the model's values (see below).
+- Delay arcs: each output's arrival from the clock's edge at the block's clock pin, at each of
+  the seven loads of its table (1.44 to 92.16 fF), on the latest path (late clock and data) and
+  on the earliest (early clock and data); 558 arcs with a rise and a fall table each. The model
+  ``hje_CORNER.lib`` takes the latest arrivals, and its early copy ``hje_CORNER_min.lib`` the
+  earliest. At SS the model's own values lay from 21.2 ps below to 17.9 ps above the latest
+  arrivals and 41.5 to 101.3 ps above the earliest (TT: 16.2 below to 11.4 above, and 29.7 to
+  72.2 above; FF: 13.7 below to 7.9 above, and 22.6 to 55.0 above), so neither the model's own
+  tables nor any one pair of instance derates would have served.
 
-``make handoff`` reads the slow model back once, in a top-level timing run at SS in functional
-mode beside the netlist's own timing under the same constraints file. The netlist run reads
-``hje.v`` with ``hje_SS.spef``. The top holds the block, read by its abstract and timed by its
-model with the derates above, and one register on each clock whose clock passes a buffer delayed
-by the block's mean insertion delay, so that the port budgets count from that register. The worst
-slack of each port group on layout-6, from ``readback_SS.txt`` of ``make handoff`` at commit
-``746dd72``:
+A chip session should read each corner's early copy as the minimum library of its model
+(``read_liberty -min`` in OpenSTA), give the models' input checks no check derate, and give the
+instance no cell derate of its own (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
+on the instance), since the models already carry the block's OCV. Their output transitions and
+clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) stay the model's own
+values. Each model says so in a comment at its head.
+
+``make handoff`` reads the models back at each corner in functional mode, one corner a session.
+A top holds the block and one register of its own on each clock, whose clock passes a buffer with
+the block's mean insertion delay after its clock pin, as the chip's registers next to the block
+would be balanced. The top is timed twice under the hand-off's ``hje_func.sdc``, with each port
+budget moved from the block's reference register to the top's register on its clock: with the
+block as its netlist and parasitics (flat, in sta), and with the block as its abstract and its two
+models, without an instance derate (in OpenROAD). The model's worst slack in each port group must
+lie within 10 ps of the flat top's. The block alone under its own constraints is shown beside
+them for reference: its port budgets count from a register inside the block, which shares part
+of its clock tree with each port's register, so the block alone gets a credit for the common
+path (clock reconvergence pessimism removal) that a chip top does not get.
+
+The worst slack of each port group on layout-6 at SS (ps), from ``readback_SS.txt`` of the
+release run's ``make handoff`` at commit ``8584cb6`` (*Release run release-1*):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - setup, netlist (ps)
-     - setup, model (ps)
-     - hold, netlist (ps)
-     - hold, model (ps)
+     - setup, block alone
+     - setup, flat top
+     - setup, model
+     - hold, block alone
+     - hold, flat top
+     - hold, model
    * - west inputs
      - 87.1
+     - 97.4
      - 97.5
      - 27.9
+     - 37.5
      - 41.0
    * - west outputs (``in_ready``)
      - 295.9
-     - 299.5
+     - 286.7
+     - 291.8
      - 185.5
-     - 184.9
+     - 175.2
+     - 171.0
    * - east inputs (``out_ready``)
      - 54.8
+     - 65.3
      - 65.4
      - 47.2
+     - 56.5
      - 60.1
    * - east outputs
      - 173.9
-     - 178.9
+     - 164.6
+     - 169.7
      - 94.2
-     - 93.6
+     - 83.9
+     - 79.7
    * - register port in
      - 1473.3
+     - 1482.0
      - 1478.4
      - 37.3
+     - 33.9
      - 41.7
    * - register port out
      - 1687.2
-     - 1677.1
+     - 1692.2
+     - 1691.4
      - 110.3
-     - 123.6
+     - 104.2
+     - 101.5
 
-The stream outputs agree within 5 ps and the register port's inputs within 5.1 ps. The stream
-inputs are still optimistic in the model, by 10.4 and 10.6 ps in setup and 13.1 and 12.9 ps in
-hold, and the register port's outputs differ by 10.1 ps in setup (the model pessimistic) and
-13.3 ps in hold (optimistic). The read-back therefore still fails its 10 ps tolerance on the west
-and east inputs and the register port's outputs, by up to 3.3 ps; before the input checks took
-the derates the inputs missed by up to 48.6 ps (``make handoff`` at commit ``eba27bd``, with
-``signoff/pending`` emptied in the checkout). The miss
-is listed under Open items in the README. By reasoning, not measured: the stream inputs' residue
-comes from the top's reference register, whose clock passes a buffer of fixed delay (the
-netlist's mean late arrival, without OCV), while the netlist's reference register is launched
-at its late arrival for setup and its early one for hold, and shares part of its clock path with
-the capturing register. Until that is settled the chip should keep 15 ps of setup and hold margin
-on its paths into the block and on the register port's outputs, or time them flat. The read-back
-placed its reference registers at the netlist's mean clock arrival, 489.3 ps for ``clk_core`` and
-107.7 ps for ``clk_reg`` at SS, and the top's reference registers were clocked at 489.4 ps and
-107.8 ps.
+The models agree with the flat top within 7.8 ps at SS (the register port's inputs in hold, the
+model optimistic), within 5.0 ps at TT and within 3.4 ps at FF, so the read-back passes its
+10 ps tolerance at every corner. Part of each difference comes from the clock pin: the top's
+reference registers were clocked 3.3 ps later at SS with the model than with the netlist
+(489.4 ps against 486.1 ps for ``clk_core``), as the model's clock pin loads the top's clock
+port more than the netlist's first buffer does. The check was seen to fail on bad inputs: with
+every delay arc of the early copy at SS shortened by 20 ps, the outputs' hold differed by
+-22.7 to -24.2 ps and the read-back failed; an arc table whose earliest arrival lay after its
+latest stopped the views. Before commit ``5701949`` the read-back compared the model with the
+block alone and gave the instance a fitted pair of derates (1.0 late, 0.905 early); it then
+failed by up to 13.3 ps (``make handoff`` at commit ``746dd72``).
 
 The model's reset arcs count from the clock pin and cannot hold the block's bound on the resets,
 which counts without clock latency, so they were not compared.
@@ -512,13 +536,13 @@ What was checked
        and linked in the read-back's top
      - use in a chip floorplan or router
    * - Liberty models
-     - read back by ``make handoff`` at SS against the netlist on layout-6 (see Timing), with
-       the input checks found again with the block's OCV: stream outputs and register inputs
-       within 5.1 ps, register outputs within 13.3 ps, stream inputs optimistic by up to 13.1 ps,
-       which fails the 10 ps tolerance on the stream inputs and the register outputs; all three
-       read by sta; each input check with the OCV at or above the model's own value, which
-       ``make handoff`` fails otherwise
-     - TT and FF against the netlist; the fast model for hold
+     - read back by ``make handoff`` at SS, TT and FF on layout-6, each corner's model and early
+       copy in a top against the block's netlist in the same top (see Timing): within 7.8 ps at
+       SS, 5.0 ps at TT and 3.4 ps at FF, passing the 10 ps tolerance; all six read by sta; each
+       input check with the OCV at or above the model's own value, and each arc's earliest
+       arrival before its latest, which ``make handoff`` fails otherwise
+     - the shift mode; loads and input slews other than the read-back's (10 fF, the
+       ``BUFx4_ASAP7_75t_R`` driver); another timer than OpenSTA
    * - SDC
      - written by the timer from the committed constraints on the final layout
      - read in a chip session
@@ -530,7 +554,7 @@ What was checked
        table above is read from it
      - a mirrored copy in a chip
    * - clocks, resets, port budgets, scan
-     - the views' clock report and the read-back on layout-6 after its ECO, the scan shift and
+     - the views' clock report and the read-back of layout-6 after its ECO, the scan shift and
        four-state reset simulations of its final netlist, and the testbench's reset runs;
        sign-off's timing on it, setup and hold at every corner in both modes, passing, with the
        shift-mode figures and the lockup latches read from its reports (see Scan)

@@ -419,6 +419,17 @@ this table.
      - router 0
      - 82,193
      -
+   * - ``release-1``
+     - ``3aa0280``
+     - ``make signoff`` at ``8584cb6`` (release 1.0) in the same clone: SIGNOFF PASS (28 passed,
+       lock compared), own checks, floorplan rules, hand-off read-back at SS, TT and FF passing
+     - +26.0
+     - 0
+     - +1.4 at FF
+     -
+     - passes
+     - 82,193
+     - 13,980 cell area in a 63,282 die (sign-off)
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route
 trial*, *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock

@@ -1,12 +1,12 @@
 Release run release-1
 =====================
 
-Release 1.0 is to be the commit at which, from a clean checkout, ``make signoff`` rebuilds the
-design to GDS and the views and gives SIGNOFF PASS at ``hje`` (or OPEN with only listed misses),
-with the own checks passing. The chain from an empty build folder takes about 7 h 50 min (1 h
-20 min to global route, about 4 h 11 min of detailed route, and about 2 h 20 min of finish, ECO,
-views, sign-off, own checks and hand-off), longer than a six-hour working session, so the run is
-made in two parts on the stage checkpoints: each stage's stamp carries a key over the content of its
+Release 1.0 is the commit at which, from a clean checkout, ``make signoff`` rebuilds the design
+to GDS and the views and gives SIGNOFF PASS at ``hje`` (or OPEN with only listed misses), with
+the own checks passing: commit ``8584cb6`` (part 3). The chain from an empty build folder took
+about 7 h in this run (1 h 19 min to global route, 3 h 32 min of detailed route, and 2 h 8 min of
+finish, ECO, views, sign-off, own checks and hand-off), longer than a six-hour working session,
+so the run was made in parts on the stage checkpoints: each stage's stamp carries a key over the content of its
 scripts, settings and earlier stages (``make print-keys``), and a stage whose key is unchanged is
 not run again.
 
@@ -94,6 +94,67 @@ layout-6's only in their dates (the GDS compared record by record with the dates
 and structure headers left out, the SPEF without its date line). So the ECO's last steps, which
 layout-6 ran as the fixed recipe gives them, are confirmed by the recipe itself.
 
-Still to run, at the commit to be named release 1.0 (its stage keys equal those of ``b9a0d59``):
-``make signoff SIGNOFF_FLAGS=--record`` in this clone, that is sign-off with the lock, the own
-checks, the floorplan rules and the hand-off with its read-back (about 1 h 50 min).
+Part 3: sign-off and hand-off at the release commit
+---------------------------------------------------
+
+Release 1.0 is commit ``8584cb6``. Its stage keys (``make print-keys``) are those of ``b9a0d59``,
+so ``make signoff`` in the same clone, checked out at ``8584cb6``, ran no stage again and took the
+final database of part 2. Between ``b9a0d59`` and ``8584cb6`` only records, documents, the
+``make signoff`` recipe and the hand-off scripts changed.
+
+Two earlier starts of ``make signoff`` in the clone were stopped before they ended and nothing of
+them is used: one at commit ``7fc9880`` (12:06 to 12:54 UTC, stopped within sign-off's checks
+when the hand-off's delay arcs and read-back were changed, commit ``5701949``), and one at
+``5701949`` (stopped after half a minute, when the read-back was extended to every corner,
+commit ``8584cb6``).
+
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` ran at ``8584cb6`` from 13:05:29 UTC:
+
+.. code-block:: text
+
+    part                              ended      time       result
+    sign-off (signoff 1.6d, -j 12)    14:00:30   55 min 1 s   SIGNOFF PASS hje: 28 passed; not applicable:
+                                                            frozen, antenna, rebuilt, levels, faults, record
+    own checks                        14:10:47   10 min 17 s  passed
+    floorplan rules (5_place.odb)     14:10:58   11 s       passed
+    hand-off with its read-back       14:41:11   30 min 13 s  views built and checked; read-back PASS
+                                                            at SS, TT and FF
+
+``make signoff`` ended with "every part ran and none failed" and exit status 0, after
+1 h 35 min 43 s. Beside it ran only, from 14:13, the run with the release bars below.
+
+Sign-off compared the lock (2 of 2 items). Its report gives every figure, item and verdict of
+layout-6's sign-off from the main checkout (``report.json``, 1,438 entries compared): only the
+checks' times, the log folders in the items' texts, the simulation time of the RTL bench
+(1.761 s against 1.791 s) and the GDS's hash (whose dates differ) changed. The final database's
+SHA-256 is again ``57536bf7...``. ``--record`` wrote the same 25 figures that
+``runs/signoff.csv`` held, so the file is unchanged. Setup at SS is +26.0 ps and hold at FF
++1.4 ps, power 143.4 mW, 71,262 timed endpoints.
+
+The hand-off (``make handoff``) found each model's 1,136 input checks and 558 delay arcs (7,812
+table values) again with the block's OCV at each corner, in 5 to 6 min a corner, and wrote the
+models and their early copies; every file of the views was read back (abstract: 907 signal pins;
+pin order: 907 ports; six Liberty files of 917 pins each). The read-back at each corner, the
+model against the flat top, from ``readback_SS.txt``, ``readback_TT.txt`` and
+``readback_FF.txt``:
+
+.. code-block:: text
+
+    corner  worst setup difference        worst hold difference          result
+    SS      +5.2 ps (east outputs)        +7.8 ps (register port in)     PASS
+    TT      +2.9 ps (west, east outputs)  +5.0 ps (register port in)     PASS
+    FF      -1.6 ps (register port in)    +3.4 ps (register port in)     PASS
+
+The models and the three read-back reports are byte for byte those that the same scripts built
+from layout-6's build folder before the run. The manifest names commit ``8584cb6`` with no local
+change. As on layout-6, the hand-off's shift-mode session reads the mean ``clk_core`` arrival at
+SS as 482.1 ps (sign-off: 489.3 ps).
+
+Once sign-off inside ``make signoff`` had passed, ``signoff run signoff/hje.toml --release -j 10``
+(the release bars: nothing may be open) ran at the same commit on the same build folder with its
+own output folder, beside the own checks and the hand-off, from 14:13:03 to 15:08:37 UTC
+(55 min 34 s). It gave **SIGNOFF PASS hje: 29 passed** (not
+applicable: frozen, antenna, rebuilt, levels, faults). Every check and note was that of the run
+inside ``make signoff``, except that the record check now compared the run's figures with
+``runs/signoff.csv`` (27 of 27 items passed) where ``--record`` had written them.
+
