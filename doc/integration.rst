@@ -291,9 +291,13 @@ budget moved from the block's reference register to the top's register on its cl
 block as its netlist and parasitics (flat, in sta), and with the block as its abstract and its two
 models, without an instance derate (in OpenROAD). The model's worst slack in each port group must
 lie within 10 ps of the flat top's. The block alone under its own constraints is shown beside
-them for reference: its port budgets count from a register inside the block, which shares part
-of its clock tree with each port's register, so the block alone gets a credit for the common
-path (clock reconvergence pessimism removal) that a chip top does not get.
+them for reference. Its port budgets count from a register inside the block whose clock, with the
+OCV, arrives at SS 454.4 ps early and 524.2 ps late (489.3 ps midway), while the top's register
+behind its one buffer arrives 461.1 ps early and 511.1 ps late; the timer took no clock
+reconvergence credit in either. Budgets that count from the wider spread cost the block alone
+about 10 ps at the inputs in setup and hold and give it about 10 ps at the outputs, which is the
+whole of the difference on the inputs, whose model values the change of commit ``5701949`` left
+as they were.
 
 The worst slack of each port group on layout-6 at SS (ps), from ``readback_SS.txt`` of the
 release run's ``make handoff`` at commit ``8584cb6`` (*Release run release-1*):
