@@ -5,6 +5,10 @@
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Clock trees. Every pin of both trees, at every corner, is held to the slew that the clock pins
+# aim for at the typical corner.
+set_max_transition -clock_path 60 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
