@@ -210,3 +210,108 @@ same way, by a reader who had the requirements, the amended plan and the design 
        and the FIFO entry enables start at dispatch registers.
      - trial placement record (*RTL freeze*); request slack per bank in the floorplan
        note of layout-6 (29.6 ps or more at SS)
+
+Review of the tree plan for release 1.1
+---------------------------------------
+
+The tree plan of release 1.1 (*HJE specification*, Clocks and clock gating, tree construction)
+was reviewed before its run by a reader who had only the requirements and the specification.
+Rows 22 to 34 are its findings, in its order of weight. Wording points (names of the buffers, the
+corner of the 60 ps limit, "spread") went straight into the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 22
+     - An ICGx1 clone serving 128 registers over 80 um drives about seven leaf buffers and 100 um
+       of wire, some 30 fF, far over 55 ps at SS, and the plan sized only buffers.
+     - high
+     - Gates take the next size up to ICGx5 and are cloned at the largest, as buffers are
+       (step 3).
+     - own check ``clock_tree`` (every gate's CLK and GCLK slew at SS, TT and FF in both modes)
+       on layout-7; tree stage report of trial tree-1
+   * - 23
+     - Balancing to a window of the latest sink leaves port registers up to 40 ps or more from
+       their clock's mean, over the 30 ps of the specification.
+     - high
+     - Measured, not yet steered: the port registers are read against the mean at every corner
+       and mode, and a miss stays listed.
+     - own check ``clock_tree`` on layout-7
+   * - 24
+     - Insertion delay is not bounded, and 5% OCV on the uncommon part of a 500 ps tree adds up
+       to about 50 ps of skew between branches that part near the root.
+     - medium
+     - The padding adds delay only where a branch is early; insertion delay and the port
+       budgets' slack are reported at each stage.
+     - sign-off timing of layout-7 (setup and hold at SS and FF, port budgets)
+   * - 25
+     - A clock gate's enable must settle before the clock at the gate, which is earlier than its
+       registers by every level below it, padding included; the far banks' request spine had
+       under 40 ps of slack.
+     - high
+     - Gating checks are on in every stage's timing (``sta::set_gated_clk_checks_enabled``), so
+       repair and sign-off see them.
+     - sign-off timing of layout-7; the floorplan note's request slack per bank
+   * - 26
+     - With a standard deviation of 4.8 ps a sink between global and detailed route, two sinks
+       among 17,000 can part by about 40 ps, so a 40 ps window can end near 80 ps.
+     - high
+     - Kept as an aim. The routed spread is measured against the global route's on layout-7, and
+       the window is narrowed if it misses.
+     - own check ``clock_tree`` on layout-7 against the global route's tree report
+   * - 27
+     - A 15 ps hold margin at global route may not leave 6 ps after the detailed route, since
+       no hold repair follows it except flavour swaps.
+     - medium
+     - The margin was raised from 10 to 15 ps; the ECO swaps data cells to a higher flavour
+       with an 8 ps margin.
+     - sign-off hold of layout-7 at SS and FF in both modes
+   * - 28
+     - Shift paths from Q to SI between neighbouring leaves have almost no delay, and the plan
+       repaired shift-mode hold only at ports, latches and between the clocks.
+     - high
+     - The tree and global route stages time with ``scan_en`` free, so shift paths within a
+       clock are repaired too (now said in the specification).
+     - sign-off hold in mode ``shift`` of layout-7
+   * - 29
+     - Some nets cannot be cured by cloning: long single-load wires and the clock ports.
+     - medium
+     - Long tree wires are cut every 60 um by the wire repair; each clock port has a BUFx24
+       beside it.
+     - own check ``clock_tree`` (slew at every tree pin) on layout-7
+   * - 30
+     - Buffers added by the padding at global route were not checked for slew.
+     - medium
+     - Step 3 runs again after the padding at global route, and the padding uses BUFx12 of the
+       tree's flavour.
+     - global route report of trial tree-1 and layout-7
+   * - 31
+     - Hold cells placed at the tree stage on its estimates stay when the global route moves the
+       skew, costing area and setup.
+     - low
+     - Accepted; the hold cells are counted in the tree report at each stage.
+     - tree and global route reports of layout-7
+   * - 32
+     - Macro clock pins (25 fF) are balanced with their bank only in words, and a gate driving the
+       pin alone can be over 60 ps.
+     - medium
+     - Each macro's gate is sized to the bank's register mean among the sizes that keep its pin
+       under 55 ps at SS; the macro pins are in the spread and the slew check.
+     - own check ``clock_tree`` on layout-7
+   * - 33
+     - Balance at SS alone: wire-heavy and cell-heavy branches scale differently, so the window
+       at FF differs.
+     - medium
+     - One flavour in the tree; the spread is reported at TT and FF as well.
+     - own check ``clock_tree`` on layout-7
+   * - 34
+     - The ECO by clock skew of release 1.0 changes tree cells' flavours after routing.
+     - high
+     - That step is gone from the ECO, and its slew repair leaves tree cells alone.
+     - flavour count of the own check ``clock_tree`` on layout-7

@@ -467,11 +467,47 @@ In the partition buffer, the registers of 11 bits or fewer and the shift queue o
 partitions (30 bits a slot) keep their hold legs. The queue's enable depends on the spine's lane
 mask, which leaves no time for a gate at the far end of the spine.
 
-Tree construction. The gates are cloned among their registers, each clone serving at most 128
-registers within 80 um of half-perimeter, so that no branch crosses the die. After the tree is
-built, its early branches are padded with buffers from the top down until every register lies within
-about 60 ps of the latest at SS, because the skew between branches, not the logic, set up most of
-the hold repair on the first layout. Hold repair uses the kit's delay cells.
+Tree construction. The tree is built of one threshold flavour, the kit's LVT clock buffers (BUFx12,
+BUFx16f and BUFx24) and LVT clock gates, so that its skew moves the same way at every corner. No
+later step gives a tree cell another flavour. Every pin of both trees, at every corner, is held to
+60 ps by ``set_max_transition -clock_path`` in the constraints. That is the limit at the clock pins
+at TT that sign-off checks, applied here inside the tree as well. At SS with a 40 ps input a BUFx12
+reaches 60 ps at about 50 fF and a BUFx24 at about 80 fF, while a leaf of 20 SDFHx1 clock pins (0.46
+fF each) within 30 um loads its buffer with about 20 fF, wire included. The tree is therefore built
+to 55 ps at SS on placement estimates, which leaves 5 ps for the routed wires.
+
+The tree is built in this order:
+
+1. The gates are cloned among their registers, each clone serving at most 128 registers within 80 um
+   of half-perimeter, so that no branch crosses the die. Each macro gets a clone of its bank's gate
+   of its own beside its clock pin.
+2. The tree builder clusters the registers in leaves of up to 20 within 30 um. A leaf buffer moves
+   to the median of its registers, and a leaf still wider than 30 um is split, each part with a copy
+   of its buffer.
+3. Every buffer or gate whose net is over 55 ps at SS takes the next size up (BUFx12, BUFx16f,
+   BUFx24, and ICGx1 to ICGx5 for the gates), and one already at the largest size is cloned over the
+   far half of its loads, from the leaves up. Long wires are cut by buffers every 60 um. On layout-6
+   the split leaves' copies hung on the net above them, which reached 173 ps at SS, and the 330 or
+   so registers behind it ran up to 59 ps after the mean.
+4. The early branches are padded with buffers from the top down until every register and macro clock
+   pin lies within 40 ps of the latest at SS.
+5. Steps 3, 4 and 3 again run at global route on its own parasitics, before its timing repair. On
+   layout-6 each sink's routed arrival less its arrival on the global route ranged over 40 ps across
+   all sinks (a standard deviation of 4.8 ps), and less its arrival at the tree stage over 52 ps
+   (6.2 ps), so the balance is set where the wires are nearly known.
+
+The aim is that every register and macro clock pin lies within 60 ps of the latest at SS after
+routing (the 40 ps window of step 4 plus 20 ps for the detailed route), in both modes, because the
+skew between branches, not the logic, set up most of the hold repair on the first layout. The
+``clk_reg`` tree (60 registers of the register port) is built the same way and stays within a few
+picoseconds. Our own check ``clock_tree`` reads every tree pin's slew, the spread and the port
+registers at SS, TT and FF in both modes on the final layout.
+
+Hold is repaired with the kit's delay cells at the tree and at global route, with the scan enable
+left free, so that shift paths between neighbouring leaves are repaired too. The margin at global
+route is 15 ps, since the routed arrivals move against the global route's by about 5 ps a sink, and
+sign-off is to read at least 6 ps at FF and SS in both modes, as margin for the chip's flat timing.
+After routing only data cells change flavour for hold.
 
 Scan. Every flop becomes an SDFH scan flop after placement, in 16 chains stitched by location.
 Within each 20 um band of its strip a chain runs through the flops of one clock net before the
@@ -691,6 +727,13 @@ facing it. The west port, hash lanes and dispatch sit at the west edge, the part
 (two per row) at the east end of the rows beside the compactor and the east port. The register
 port sits at the north edge between tiles. Macros keep a 5 um halo, and no macro pin faces the die
 edge.
+
+Synthesis holds the unused write-data pins of the node and head macros (440 tied low, and one on
+each node macro tied high) with one tie cell for each constant. The floorplan gives every tied pin
+a tie cell of its own, and placement puts it in the first rows past the halo, opposite the pin.
+The floorplan rules allow a tie one load, so no tie serves two macros, and at most 8 um from the
+tie to its pin: the 5 um halo, about 0.5 um for the row's endcap, the tie and the pin, and 2.5 um
+for the legalizer to move a tie aside.
 
 The request and return spines run west to east in the band between the rows, on M6 over the
 macros (whose obstructions cover M1 to M4) and on M4 elsewhere. M5 and M7 are vertical. The

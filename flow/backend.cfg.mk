@@ -11,6 +11,8 @@ CTS_LEAF_OFFSET = 8
 # Half-perimeter over which a leaf's registers are split between copies of its buffer
 CTS_LEAF_SPAN = 30
 CTS_SLOW_SLEW_PS = 55
+# Rounds of sizing up and cloning tree drivers over that slew
+CTS_SLEW_ROUNDS = 6
 CTS_UPSIZE = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
 CTS_WIRE_LAYER = M5
 CTS_GATE_SINKS = 128
@@ -49,7 +51,10 @@ GRT_SETUP_MARGIN = 20
 # global route's parasitics read 264.8 ps at SS on a 40-load net where sign-off's extraction read
 # 315.0 ps at SS and 340.8 ps at FF, over the 320 ps limit: 22% more at FF
 GRT_SLEW_MARGIN = 30
-GRT_HOLD_MARGIN = 10
+# Hold margin at global route. Sign-off is to read 6 ps at FF and SS, and the routed clock
+# arrivals move against the global route's by a standard deviation of 4.8 ps a sink (layout-6),
+# so two sinks can part by about 10 ps
+GRT_HOLD_MARGIN = 15
 
 # Detailed route, with more threads than the other stages: it runs alone and is the longest
 DRT_THREADS = 14
@@ -77,21 +82,12 @@ ECO_ROUTE_ATTEMPTS = 4
 # On layout-6 the metal ECO (8 hold buffers, 18 nets) did not converge: its router's first pass
 # visits every tile (about 100 min on 8 threads), two attempts stopped on scan enable pins
 # without an access point (DRT-1231), and the second had 857 violations at 70% of its first
-# pass. Layout-6's hold misses are mended without metal, by threshold swaps of clock buffers
-# (*Layout run layout-6*).
+# pass. Layout-6's hold misses were mended without metal, by threshold swaps of clock buffers
+# (*Layout run layout-6*); the tree now keeps one flavour, and the ECO swaps data cells only.
 ECO_METAL = 0
 ECO_SETUP_MARGIN = 5
-ECO_HOLD_MARGIN = 5
-# An input port's hold budget counts from the register nearest the mean clock arrival, which each
-# session picks again from its own extraction and corners: sign-off picks it one corner at a
-# time, the ECO at all three corners at once. For in_data[49] on layout-6 the ECO (then picking
-# before its extraction was read) took a reference whose early latency at FF is 285.4 ps,
-# sign-off one at 278.8 ps and a session with the fast corner alone (also before extraction)
-# one at 272.8 ps, so the ECO read +5.5 ps where sign-off read -1.0 ps. Port paths are
-# therefore held to a wider margin.
-ECO_PORT_HOLD_MARGIN = 15
-# Paths taken in turn by the clock-skew step of the ECO without metal
-ECO_SKEW_ROUNDS = 40
+# Sign-off is to read hold of at least 6 ps at FF and SS, as margin for flat timing at the chip
+ECO_HOLD_MARGIN = 8
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 # Slew and capacitance repaired to this share (percent) under Liberty's limits, and clock pins
 # taken under this slew (ps) at the typical corner, against the specification's 60
@@ -100,4 +96,3 @@ ECO_CLOCK_SLEW_PS = 58
 
 # Hand-off views, one Liberty model for each corner
 VIEWS_CORNERS = SS TT FF
-VIEWS_CLOCK_SLEW_PS = 60

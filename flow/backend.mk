@@ -19,12 +19,12 @@ stage = TIMEFORMAT='%R s'; { time $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/
 GDS_FILES := $(foreach vt,$(LIB_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 KLAYOUT ?= klayout
 
-CTS_KEY := $(call key,flow/cts.tcl flow/shift_hold.tcl constraints/func.sdc constraints/ports.sdc,CTS_% LIB_% MACROS PLACE_DONT_USE PLACE_SLEW_MARGIN FLOOR_HALO,$(PLACE_KEY))
-GRT_KEY := $(call key,flow/route_global.tcl flow/congestion_image.py,GRT_% CTS_WIRE_LAYER CTS_HOLD_CELLS ROUTING_% PLACE_DONT_USE PLACE_SLEW_MARGIN,$(CTS_KEY))
+CTS_KEY := $(call key,flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/shift_hold.tcl constraints/func.sdc constraints/ports.sdc,CTS_% LIB_% MACROS PLACE_DONT_USE PLACE_SLEW_MARGIN FLOOR_HALO,$(PLACE_KEY))
+GRT_KEY := $(call key,flow/route_global.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/congestion_image.py,GRT_% CTS_% MACROS ROUTING_% PLACE_DONT_USE PLACE_SLEW_MARGIN,$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/load.tcl flow/route_detail.tcl,DRT_% ROUTING_% GRT_CLOCK_LAYERS,$(GRT_KEY))
 FINISH_KEY := $(call key,flow/finish.tcl,FINISH_% FLOOR_TAPCELL,$(ROUTE_KEY))
 ECO_KEY := $(call key,flow/eco.tcl flow/eco_route.tcl,ECO_% DRT_% FINISH_% FLOOR_TAPCELL PLACE_DONT_USE CTS_WIRE_LAYER CTS_UPSIZE CTS_MACRO_CLOCK_PIN GRT_CLOCK_LAYERS GRT_ADJUSTMENT ROUTING_% LIB_%,$(FINISH_KEY))
-VIEWS_KEY := $(call key,flow/load.tcl flow/views.tcl flow/backend_summary.py,VIEWS_% LIB_%,$(ECO_KEY))
+VIEWS_KEY := $(call key,flow/load.tcl flow/views.tcl flow/clock_report.tcl flow/backend_summary.py,VIEWS_% LIB_% CTS_MACRO_CLOCK_PIN,$(ECO_KEY))
 
 CTS_DONE := $(STAMPS)/cts.$(CTS_KEY)
 GRT_DONE := $(STAMPS)/route_global.$(GRT_KEY)

@@ -41,6 +41,11 @@ FLOOR_BUFFER_ORIENT = R0 MX
 FLOOR_BUFFER_CHANNEL = 2.16
 FLOOR_TAPCELL = TAPCELL_ASAP7_75t_R
 FLOOR_TAP_DISTANCE = 25
+# Ties: one for each tied pin, beside it. A tie lands past the macro's halo (5 um) and the row's
+# endcap, with the tie and the pin adding under 0.5 um, so about 5.5 um from its pin. The bound
+# leaves 2.5 um more (9 rows, or 46 sites) for the legalizer to move a tie aside.
+FLOOR_TIE_FANOUT = 1
+FLOOR_TIE_DISTANCE = 8
 FLOOR_PIN_LAYER_HORIZONTAL = M4
 FLOOR_PIN_LAYER_VERTICAL = M5
 FLOOR_NORTH_PIN_PITCH = 0.24

@@ -6,6 +6,7 @@ file mkdir $build/reports
 # both corners loaded ran about ten times slower. Hold is then repaired with the fast corner
 # loaded too, so that no hold buffer breaks setup. The macros have a typical view only, which
 # serves both corners.
+source [file join [file dirname [info script]] clock_tree.tcl]
 set step $::env(CTS_STEP)
 set corners [expr {$step eq "tree" ? {slow} : {slow fast}}]
 define_corners {*}$corners
@@ -74,43 +75,10 @@ if {$step eq "hold"} {
   source [file join [file dirname [info script]] shift_hold.tcl]
   write_db $build/6_1_cts.odb
 
-  # Port registers against their clock's mean arrival, at each corner
-  set stream [open $build/reports/cts_clocks.txt a]
-  set port_registers {}
-  set inputs [get_ports -filter "direction == input" {in_* out_* reg_*}]
-  foreach inst [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
-    dict set port_registers [get_full_name $inst] 1
-  }
-  set outputs [get_ports -filter "direction == output" {in_* out_* reg_*}]
-  foreach inst [get_fanin -to $outputs -flat -startpoints_only -only_cells] {
-    dict set port_registers [get_full_name $inst] 1
-  }
-  puts $stream ""
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-    foreach corner $corners {
-      set values {}
-      set at_ports {}
-      dict for {pin arrivals} $pins {
-        set value [expr {1e12 * [dict get $arrivals $corner]}]
-        lappend values $value
-        if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-          lappend at_ports [list $value [get_full_name $pin]]
-        }
-      }
-      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-      puts $stream [format "%s %s: %d register clock pins, mean %.1f ps, from %.1f to %.1f ps" $clock $corner \
-        [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-      if {[llength $at_ports]} {
-        set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $at_ports {
-          list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] [lindex $entry 0]
-        }]] 0]
-        puts $stream [format "  %d port registers, worst %.1f ps off the mean (%s at %.1f ps)" \
-          [llength $at_ports] {*}$worst]
-      }
-    }
-  }
-  close $stream
-  puts [exec cat $build/reports/cts_timing.txt $build/reports/cts_clocks.txt]
+  # Spread, port registers, slew and cells of both trees at each corner
+  source [file join [file dirname [info script]] clock_report.tcl]
+  report_clock_trees $build/reports/clock_tree_cts.txt 60 30 {slow SS fast FF}
+  puts [exec cat $build/reports/cts_timing.txt $build/reports/cts_clocks.txt $build/reports/clock_tree_cts.txt]
   exit
 }
 
@@ -156,23 +124,6 @@ foreach inst [$block getInsts] {
 # both rows, kept one branch across the die and up to 99 ps of slew at their registers. Gates take the tree buffers'
 # threshold voltage: a gate of another flavour scales differently from slow to fast, and its
 # branch then runs about 70 ps early at the fast corner.
-proc split_by_place {iterms limit span} {
-  set xs [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 0 }]
-  set ys [lmap iterm $iterms { lindex [[$iterm getInst] getLocation] 1 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $iterms] <= $limit && $width + $height <= $span} {
-    return [list $iterms]
-  }
-  set axis [expr {$width >= $height ? 0 : 1}]
-  set sorted [lsort -command [list apply {{axis a b} {
-    expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
-  }} $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
-  concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [split_by_place [lrange $sorted $half end] $limit $span]
-}
-
 set gate_clones {}
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
@@ -211,6 +162,13 @@ foreach gate [$block getInsts] {
 }
 detailed_placement
 
+# One threshold flavour in the tree, so that its skew tracks across the corners. The builder and
+# the wire repair of clock nets pick their buffers from whatever is not excluded, the repair the
+# weakest (on layout-6 SLVT buffers down to BUFx2, with delay cells in their place once those
+# were excluded).
+set_dont_use *
+unset_dont_use [concat $::env(CTS_UPSIZE) $::env(CTS_PAD_BUFFER)]
+
 repair_clock_inverters
 clock_tree_synthesis \
   -buf_list $::env(CTS_BUFFERS) \
@@ -245,10 +203,6 @@ foreach port [get_ports {clk_core clk_reg}] {
 proc clock_driving {inst} {
   set output [$inst getFirstOutput]
   expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}
-}
-proc median {values} {
-  set sorted [lsort -integer $values]
-  lindex $sorted [expr {[llength $sorted] / 2}]
 }
 set dbu [$block getDbUnitsPerMicron]
 set limit [expr {round($::env(CTS_LEAF_OFFSET) * $dbu)}]
@@ -460,171 +414,19 @@ dict for {name entry} $leaf_drivers {
 detailed_placement
 estimate_parasitics -placement
 
-# Skew padding. The builder balances its own trees, but the gate clones and the macro leaf
-# drivers leave the core clock's leaves spread over about 110 ps, and the early ones
-# set up most of the hold repair (scan shift paths between neighbouring leaves above all). Each
-# round measures every register's clock arrival and pads, from the top of the tree down, the
-# highest node whose whole subtree can move later by at least CTS_PAD_MIN_PS without passing the
-# latest leaf, with buffers in front of its input.
-proc sink_arrivals {clock} {
-  sta::worst_slack_cmd max
-  set found {}
-  set pins [sta::all_registers -clock_pins]
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend pins [get_pins [$inst getName]/$::env(CTS_MACRO_CLOCK_PIN)]
-    }
-  }
-  foreach pin $pins {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrival $clock]} continue
-    dict set found [sta::sta_to_db_pin $pin] [expr {1e12 * [lindex [dict get $arrival $clock] 1]}]
-  }
-  return $found
-}
-
-# Earliest and latest sink arrival below a tree net, by net name
-proc subtree_span {net arrivals spans_name} {
-  upvar $spans_name spans
-  set low inf
-  set high -inf
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[dict exists $arrivals $iterm]} {
-      set time [dict get $arrivals $iterm]
-      set low [expr {min($low, $time)}]
-      set high [expr {max($high, $time)}]
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst getFirstOutput]
-    if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
-    lassign [subtree_span [$output getNet] $arrivals spans] below_low below_high
-    dict set spans [$iterm getInst] [list $below_low $below_high]
-    set low [expr {min($low, $below_low)}]
-    set high [expr {max($high, $below_high)}]
-  }
-  return [list $low $high]
-}
-
-proc pad_subtrees {net spans latest arrivals pads_name} {
-  upvar $pads_name pads
-  set early_sinks {}
-  set sink_room inf
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[dict exists $arrivals $iterm]} {
-      set time [dict get $arrivals $iterm]
-      if {$time < $latest - $::env(CTS_SKEW_WINDOW_PS) - $::env(CTS_PAD_MIN_PS)} {
-        lappend early_sinks $iterm
-        set sink_room [expr {min($sink_room, $latest - $::env(CTS_SKEW_WINDOW_PS) - $time)}]
-      }
-      continue
-    }
-    if {![dict exists $spans $inst]} continue
-    lassign [dict get $spans $inst] low high
-    set room [expr {min($latest - $::env(CTS_SKEW_WINDOW_PS) - $low, $latest - $high)}]
-    if {$low < $latest - $::env(CTS_SKEW_WINDOW_PS) && $room >= $::env(CTS_PAD_MIN_PS)} {
-      lappend pads [list [list $iterm] [expr {max(1, int($room / $::env(CTS_PAD_DELAY_PS)))}]]
-    } elseif {$low < $latest - $::env(CTS_SKEW_WINDOW_PS)} {
-      pad_subtrees [[$inst getFirstOutput] getNet] $spans $latest $arrivals pads
-    }
-  }
-
-  # Early registers hung straight on a net that also feeds later branches share one pad
-  if {[llength $early_sinks] && $sink_room >= $::env(CTS_PAD_MIN_PS)} {
-    lappend pads [list $early_sinks [expr {max(1, int($sink_room / $::env(CTS_PAD_DELAY_PS)))}]]
-  }
-}
-
-set clock_net [[sta::sta_to_db_port [get_ports clk_core]] getNet]
-set padded 0
-for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
-  set arrivals [sink_arrivals clk_core]
-  set times [dict values $arrivals]
-  set latest [tcl::mathfunc::max {*}$times]
-  puts [format "skew padding round %d: %d sinks from %.1f to %.1f ps" $round [llength $times] \
-    [tcl::mathfunc::min {*}$times] $latest]
-  set spans {}
-  subtree_span $clock_net $arrivals spans
-  set pads {}
-  pad_subtrees $clock_net $spans $latest $arrivals pads
-  if {![llength $pads]} break
-  set dbu [$block getDbUnitsPerMicron]
-  foreach pad $pads {
-    lassign $pad iterms count
-    set pin_names [lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
-    set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
-    set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
-    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-    for {set step 0} {$step < min($count, $::env(CTS_PAD_MAX_BUFFERS))} {incr step} {
-      insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net [[[lindex $iterms 0] getNet] getName] \
-        -load_pins $pin_names -location [list $x $y] -buffer_name clkpad_$padded
-      incr padded
-    }
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
+# Balance. Drivers over the slew limit are sized up or cloned first, so that no branch runs late
+# behind an overloaded net (on layout-6 the split leaves' copies took the net above them to
+# 173 ps at SS), then the early branches are padded, and the slew is repaired once more.
+set update {detailed_placement; estimate_parasitics -placement}
+lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+set padded [pad_clock_tree clkpad $update]
+lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
 set times [dict values [sink_arrivals clk_core]]
 set skew_line [format "clk_core sinks after %d padding buffers: %.1f to %.1f ps" $padded \
   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+append skew_line [format "\ntree drivers sized up %d and cloned %d before the padding, %d and %d after" \
+  $upsized $cloned $upsized_after $cloned_after]
 puts $skew_line
-
-# Clock slew. The driver of every tree pin over the limit at the slow corner moves one step up
-# its ladder of sizes. A larger driver loads the level above, so this runs a few rounds.
-proc tree_pins {} {
-  set found {}
-  set nets [lmap port [get_ports {clk_core clk_reg}] { [sta::sta_to_db_port $port] getNet }]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        lappend found $iterm
-        set inst [$iterm getInst]
-        set output [$inst getFirstOutput]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]
-            && $output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-    set nets $next
-  }
-  return $found
-}
-
-proc over_limit {} {
-  sta::worst_slack_cmd max
-  lmap iterm [tree_pins] {
-    if {![$iterm isInputSignal]} continue
-    set vertex [lindex [[get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] vertices] 0]
-    set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
-    if {$slew <= $::env(CTS_SLOW_SLEW_PS)} continue
-    list $slew $iterm
-  }
-}
-
-set ladder $::env(CTS_UPSIZE)
-for {set round 0} {$round < 3} {incr round} {
-  set upsized {}
-  foreach entry [over_limit] {
-    set iterm [lindex $entry 1]
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL" || [dict exists $upsized [[$driver getInst] getName]]} continue
-    set driver [$driver getInst]
-    set master [[$driver getMaster] getName]
-    set next [lindex $ladder [expr {[lsearch -exact $ladder $master] + 1}]]
-    if {[lsearch -exact $ladder $master] < 0 || [string range $next 0 2] ne [string range $master 0 2]} continue
-    $driver swapMaster [$db findMaster $next]
-    dict set upsized [$driver getName] $next
-  }
-  if {![dict size $upsized]} break
-  detailed_placement
-  estimate_parasitics -placement
-}
 set over [lmap entry [over_limit] {
   set iterm [lindex $entry 1]
   list [lindex $entry 0] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
@@ -635,6 +437,7 @@ constrain
 
 set timing [open $build/reports/cts_timing.txt w]
 record_slack $timing "after tree"
+unset_dont_use *
 set_dont_use $::env(PLACE_DONT_USE)
 repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -verbose

@@ -159,7 +159,8 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
   # Edits without metal: the cells of each path short of the setup margin, and the drivers of
   # nets over the slew limit, take the kit's next lower threshold flavour (RVT to LVT, LVT to
   # SLVT). Hold is checked after, and the cells of each path short of the hold margin then take
-  # the next higher flavour where setup allows.
+  # the next higher flavour where setup allows. Clock tree cells keep their one flavour, so that
+  # the tree's skew tracks across the corners.
   set swapped 0
   proc swap_to_low {cell} {
     upvar swapped swapped timing timing
@@ -194,7 +195,9 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
     }
     set net [get_nets -of_objects $pin]
     foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      swap_to_low [get_cells -of_objects $driver]
+      set cell [get_cells -of_objects $driver]
+      if {[clock_driving [$block findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]]} continue
+      swap_to_low $cell
     }
   }
   puts $timing "$swapped cells swapped to a lower threshold flavour; no wire changes"
@@ -248,140 +251,6 @@ if {!$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed)} {
   puts $timing "$raised cells swapped to a higher threshold flavour for hold, $kept_back kept back by setup or slew; no wire changes"
   record_slack $timing "after hold swaps"
 
-  # Hold by clock skew without metal. Where a path is still short of its hold margin at the fast
-  # corner, the buffer that drives the capturing register's clock pin takes the next lower
-  # threshold flavour (an earlier capture), or the buffer that drives the launching register's
-  # clock pin the next higher (a later launch). A buffer's flavours share their size and pins, so
-  # no wire changes. An input port's path has a margin of its own, since its budget counts from
-  # the register nearest the mean clock arrival, which each session picks again from its own
-  # extraction and corners. A swap stays only if the path gains, the slow corner's worst setup
-  # stays at its margin (or where it was if that was lower), the fast corner's worst hold stays
-  # at its margin (or where it was), no hold slack at any corner newly goes negative, the hold TNS
-  # at the fast corner does not fall, no pin newly breaks its slew limit and no clock pin that
-  # the buffer drives goes over the clock slew bound at the typical corner.
-  # The database's name of a timer's instance: the netlist escapes the brackets of flat names
-  proc odb_inst {cell} {
-    set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} [get_full_name $cell]]]
-    if {$inst eq "NULL"} {
-      error "no instance [get_full_name $cell] in the database"
-    }
-    return $inst
-  }
-  # The cell that drives a register's or a macro's clock pin, or "" for a port or a register
-  # clocked straight from a port
-  proc register_clock_driver {pin} {
-    if {[$pin is_top_level_port]} {
-      return ""
-    }
-    set name [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]
-    foreach clock [list CLK $::env(CTS_MACRO_CLOCK_PIN)] {
-      set clock_pin [get_pins -quiet $name/$clock]
-      if {![llength $clock_pin]} continue
-      set drivers [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
-      if {[llength $drivers]} {
-        return [get_cells -of_objects [lindex $drivers 0]]
-      }
-    }
-    return ""
-  }
-  # Clock pins that a cell drives over a slew bound at the typical corner
-  proc driven_clock_pins_over {cell bound} {
-    set over 0
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-      tee -variable line -quiet [list report_slews -corner typical $pin]
-      set values [regexp -all -inline {[0-9]+\.[0-9]+} [lindex [split [string trim $line] \n] end]]
-      if {[llength $values] != 4} {
-        error "unparsed slew report for [get_full_name $pin]: $line"
-      }
-      if {[tcl::mathfunc::max {*}$values] > $bound} {
-        incr over
-      }
-    }
-    return $over
-  }
-  proc path_slack {from to} {
-    set paths [find_timing_paths -path_delay min -scenes fast -from $from -to $to -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
-      error "no hold path from [get_full_name $from] to [get_full_name $to]"
-    }
-    get_property [lindex $paths 0] slack
-  }
-  # Each clock buffer is swapped once at most, so that two paths cannot take it back and forth
-  set clock_swaps {}
-  set skewed {}
-  set tried {}
-  for {set round 0} {$round < $::env(ECO_SKEW_ROUNDS)} {incr round} {
-    # The worst path short of its margin whose endpoint has not been given up
-    set target ""
-    foreach path [find_timing_paths -path_delay min -scenes fast -slack_max $::env(ECO_PORT_HOLD_MARGIN) \
-                    -group_path_count 1000 -endpoint_path_count 1 -sort_by_slack] {
-      set start [get_property $path startpoint]
-      set end [get_property $path endpoint]
-      set port [$start is_top_level_port]
-      set margin [expr {$port ? $::env(ECO_PORT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
-      if {[get_property $path slack] < $margin && ![dict exists $tried [get_full_name $end]]} {
-        set target [list $start $end $port $margin [get_property $path slack]]
-        break
-      }
-    }
-    if {$target eq ""} break
-    lassign $target start end port margin slack
-    set start_name [get_full_name $start]
-    set end_name [get_full_name $end]
-    # Candidates: the capture side to a lower flavour, then the launch side to a higher one
-    set candidates {}
-    set capture [register_clock_driver $end]
-    if {$capture ne ""} {
-      set master [get_property $capture ref_name]
-      lappend candidates $capture [flavour $master [expr {[string match *_ASAP7_75t_R $master] ? "L" : "SL"}]]
-    }
-    if {!$port} {
-      set launch [register_clock_driver $start]
-      if {$launch ne ""} {
-        set master [get_property $launch ref_name]
-        lappend candidates $launch [flavour $master [expr {[string match *_ASAP7_75t_SL $master] ? "L" : "R"}]]
-      }
-    }
-    set kept 0
-    foreach {cell other} $candidates {
-      set inst_name [get_full_name $cell]
-      if {$other eq "" || [dict exists $skewed $inst_name] || ![clock_driving [odb_inst $cell]]} continue
-      set master [get_property $cell ref_name]
-      set setup_floor [expr {min($::env(ECO_SETUP_MARGIN), [sta::worst_slack -scene slow -max])}]
-      set hold_floor [expr {min($::env(ECO_HOLD_MARGIN), [sta::worst_slack -scene fast -min])}]
-      set slow_hold_floor [expr {min(0, [sta::worst_slack -scene slow -min])}]
-      set typical_hold_floor [expr {min(0, [sta::worst_slack -scene typical -min])}]
-      set tns [sta::total_negative_slack -scene fast -min]
-      set slews [sta::max_slew_violation_count]
-      set clock_over [driven_clock_pins_over $cell $::env(ECO_CLOCK_SLEW_PS)]
-      replace_cell $cell $other
-      set gained [path_slack $start $end]
-      if {$gained > $slack
-          && [sta::worst_slack -scene slow -max] >= $setup_floor
-          && (($port && $gained >= [sta::worst_slack -scene fast -min]) || [sta::worst_slack -scene fast -min] >= $hold_floor)
-          && [sta::worst_slack -scene slow -min] >= $slow_hold_floor
-          && [sta::worst_slack -scene typical -min] >= $typical_hold_floor
-          && [sta::total_negative_slack -scene fast -min] >= $tns
-          && [sta::max_slew_violation_count] <= $slews
-          && [driven_clock_pins_over $cell $::env(ECO_CLOCK_SLEW_PS)] <= $clock_over} {
-        lappend clock_swaps [list $inst_name $master $other $start_name $end_name $slack $gained]
-        dict set skewed $inst_name 1
-        puts $timing [format "clock swap %s %s -> %s: %s to %s %.1f -> %.1f ps" $inst_name $master $other $start_name $end_name $slack $gained]
-        flush $timing
-        set kept 1
-        break
-      }
-      replace_cell $cell $master
-    }
-    if {!$kept} {
-      dict set tried $end_name 1
-      puts $timing [format "no clock swap helps %s to %s (%.1f ps, margin %.1f ps)" $start_name $end_name $slack $margin]
-      flush $timing
-    }
-  }
-  puts $timing "[llength $clock_swaps] clock buffers swapped to another threshold flavour for hold; no wire changes"
-  record_slack $timing "after clock swaps"
 } elseif {$::env(ECO_METAL) && ($setup_missed || $hold_missed || $slew_missed || [llength $clock_over])} {
   # What each cell and net was, to find what the edits touch
   set cells {}

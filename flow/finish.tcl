@@ -53,7 +53,9 @@ write_def $build/6_4_finish.def
 write_verilog -remove_cells [concat $::env(FINISH_FILL_CELLS) $::env(FLOOR_TAPCELL)] $build/6_4_finish.v
 save_image -resolution 0.2 $build/6_4_finish.png
 
-# Timing on extracted parasitics, read back for each corner
+# Timing on extracted parasitics, read back for each corner before the constraints, since the
+# port budgets count from the register nearest the mean clock arrival, which the constraints
+# pick from the timing at hand
 source $::env(PLATFORM_DIR)/setRC.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

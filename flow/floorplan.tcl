@@ -4,6 +4,8 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
 }
+# Liberty only for the tie cells' ports
+read_timing_views
 read_verilog $build/1_synth.v
 link_design $::env(DESIGN_TOP)
 
@@ -216,6 +218,19 @@ tapcell -distance $::env(FLOOR_TAP_DISTANCE) \
   -endcap_master $::env(FLOOR_TAPCELL) \
   -halo_width_x $::env(FLOOR_HALO) \
   -halo_width_y $::env(FLOOR_HALO)
+
+# Ties, one for each tied pin. The tied write-data pins lie 0.288 um (node) or 0.528 um (head)
+# apart along the macro edge, one or two rows each, so every tie takes a row past the halo
+# opposite its pin, with a straight wire. A tie shared by neighbouring pins would need a trunk
+# along the edge among the data pins.
+foreach tie [list $::env(SYNTH_TIELO) $::env(SYNTH_TIEHI)] {
+  lassign $tie cell pin
+  set port [get_lib_pins -quiet */$cell/$pin]
+  if {![llength $port]} {
+    error "no Liberty port $cell/$pin for the ties"
+  }
+  repair_tie_fanout [lindex $port 0]
+}
 
 # Expected utilization, with the flops as scan twins
 set tap_area 0.0

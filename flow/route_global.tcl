@@ -54,6 +54,28 @@ proc record_slack {channel label} {
 }
 record_slack $timing "global route"
 
+# The tree balanced again on the global routes, whose clock wires lie nearer the detailed ones
+# than the tree stage's estimates: on layout-6 the core clock's sinks spread over 58 ps at the
+# tree and over 100 ps routed. New cells and their nets are routed incrementally.
+source [file join [file dirname [info script]] clock_tree.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+set_dont_use *
+unset_dont_use [concat $::env(CTS_UPSIZE) $::env(CTS_PAD_BUFFER)]
+global_route -start_incremental
+lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+set padded [pad_clock_tree grtpad $update]
+lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
+global_route -end_incremental
+estimate_parasitics -global_routing
+unset_dont_use *
+set_dont_use $::env(PLACE_DONT_USE)
+unset_dont_use $::env(CTS_HOLD_CELLS)
+set times [dict values [sink_arrivals clk_core]]
+puts $timing [format "clock tree: %d drivers sized up and %d cloned, %d padding buffers, then %d and %d; clk_core sinks from %.1f to %.1f ps at the slow corner" \
+  $upsized $cloned $padded $upsized_after $cloned_after [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+record_slack $timing "after tree balance"
+
 # Repair on the routed estimates. Moved and new cells are routed again incrementally.
 # The reroute and legalization after a round move the estimates, so a later round repairs what
 # they took back.
@@ -82,6 +104,7 @@ foreach pin [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hier
 }
 puts $timing [format "clock pins over %s ps at the slow corner: %d, worst %.1f ps" $::env(CTS_SLOW_SLEW_PS) $over $worst]
 close $timing
+report_clock_trees $reports/clock_tree_route_global.txt 60 30 {slow SS fast FF}
 
 # ASAP7 has no antenna rules, so this must find nothing
 check_antennas -report_file $reports/route_global_antennas.txt

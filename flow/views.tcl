@@ -70,68 +70,9 @@ puts $stream [format "%s setup %8.1f ps  tns %10.1f ps   hold %7.1f ps  tns %8.1
   [sta::worst_slack -max] [sta::total_negative_slack -max] \
   [sta::worst_slack -min] [sta::total_negative_slack -min]]
 
-# Slew at every pin of the clock trees: the clock pins of registers and macros, and the inputs
-# and outputs of the tree's buffers and gates
-set nets [lmap port [get_ports {clk_core clk_reg}] { [sta::sta_to_db_port $port] getNet }]
-set slews {sinks {} tree {}}
-while {[llength $nets]} {
-  set next {}
-  foreach net $nets {
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set vertex [lindex [[get_pins $name] vertices] 0]
-      set slew [expr {1e12 * max([$vertex slew rise max], [$vertex slew fall max])}]
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|CKINV|ICG)} [[$inst getMaster] getName]]} {
-        dict lappend slews tree [list $slew $name]
-        set output [$inst getFirstOutput]
-        if {[$iterm isInputSignal] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      } else {
-        dict lappend slews sinks [list $slew $name]
-      }
-    }
-  }
-  set nets $next
-}
-dict for {kind entries} $slews {
-  set entries [lsort -real -decreasing -index 0 $entries]
-  set over [lmap entry $entries { if {[lindex $entry 0] <= $::env(VIEWS_CLOCK_SLEW_PS)} continue; set entry }]
-  puts $stream [format "%s clock slew at %s: %d pins, worst %.1f ps at %s, %d over %s ps" $corner $kind \
-    [llength $entries] {*}[lindex $entries 0] [llength $over] $::env(VIEWS_CLOCK_SLEW_PS)]
-}
-
-# Register clock arrivals, and the port registers against their clock's mean
-set port_registers {}
-set inputs [get_ports -filter "direction == input" {in_* out_* reg_*}]
-foreach inst [get_fanout -from $inputs -flat -endpoints_only -only_cells] {
-  dict set port_registers [get_full_name $inst] 1
-}
-set outputs [get_ports -filter "direction == output" {in_* out_* reg_*}]
-foreach inst [get_fanin -to $outputs -flat -startpoints_only -only_cells] {
-  dict set port_registers [get_full_name $inst] 1
-}
-dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
-  set values {}
-  set at_ports {}
-  dict for {pin corners} $pins {
-    set value [expr {1e12 * [lindex $corners 1]}]
-    lappend values $value
-    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
-      lappend at_ports [list $value [get_full_name $pin]]
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts $stream [format "%s %s: %d register clock pins, mean %.1f ps, from %.1f to %.1f ps" $corner $clock \
-    [llength $values] $mean [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  if {[llength $at_ports]} {
-    set worst [lindex [lsort -real -decreasing -index 0 [lmap entry $at_ports {
-      list [expr {abs([lindex $entry 0] - $mean)}] [lindex $entry 1] [lindex $entry 0]
-    }]] 0]
-    puts $stream [format "  %d port registers, worst %.1f ps off the mean (%s at %.1f ps)" [llength $at_ports] {*}$worst]
-  }
-}
+# Spread, port registers, slew and cells of both trees
+source [file join [file dirname [info script]] clock_report.tcl]
+report_clock_trees $stream 60 30 [list [lindex [sta::scenes] 0] $corner]
 close $stream
 
 set paths $reports/views_paths_$corner.txt

@@ -224,6 +224,51 @@ def main():
                     misplaced.append(f"{name} ({shape.getTechLayer().getName()}, not on the {side} edge on {layer})")
     check(not misplaced, f"ports on their edges and layers ({len(misplaced)} misplaced{': ' + ', '.join(misplaced[:5]) if misplaced else ''})")
 
+    # Ties beside the pins they hold, each serving one macro at most
+    fanout_bound = float(settings.get("FLOOR_TIE_FANOUT", "nan"))
+    distance_bound = float(settings.get("FLOOR_TIE_DISTANCE", "nan"))
+    ties = [inst for inst in insts if inst.getMaster().getType() in ("CORE_TIEHIGH", "CORE_TIELOW")]
+    fanouts, unplaced, idle, shared, unmeasured = [], [], [], [], []
+    farthest = (0.0, None, None)
+    for tie in ties:
+        output = next((iterm for iterm in tie.getITerms() if iterm.isOutputSignal()), None)
+        net = output.getNet() if output else None
+        loads = [] if net is None else [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        ports = [] if net is None else list(net.getBTerms())
+        fanouts.append((len(loads) + len(ports), tie.getName()))
+        if not tie.isPlaced():
+            unplaced.append(tie.getName())
+            continue
+        if not loads and not ports:
+            idle.append(tie.getName())
+            continue
+        if len({iterm.getInst().getName() for iterm in loads if iterm.getInst().getMaster().isBlock()}) > 1:
+            shared.append(tie.getName())
+        found, x, y = output.getAvgXY()
+        if not found:
+            unmeasured.append(tie.getName())
+            continue
+        for iterm in loads:
+            pin_found, pin_x, pin_y = iterm.getAvgXY()
+            if not pin_found:
+                unmeasured.append(f"{tie.getName()} to {iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+                continue
+            distance = (abs(pin_x - x) + abs(pin_y - y)) / dbu
+            if distance > farthest[0]:
+                farthest = (distance, tie.getName(), f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}")
+        for bterm in ports:
+            box = bterm.getBBox()
+            distance = (abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y)) / dbu
+            if distance > farthest[0]:
+                farthest = (distance, tie.getName(), f"port {bterm.getName()}")
+    largest = max(fanouts, default=(0, None))
+    check(ties and largest[0] <= fanout_bound and not shared and not idle and not unplaced,
+          f"{len(ties)} ties, largest fanout {largest[0]} at {largest[1]} (at most {fanout_bound:g}), "
+          f"{len(shared)} serving several macros, {len(idle)} driving nothing, {len(unplaced)} unplaced")
+    check(ties and farthest[0] <= distance_bound and not unmeasured,
+          f"largest tie-to-pin distance {farthest[0]:.2f} um, {farthest[1]} to {farthest[2]} (at most {distance_bound:g} um)" +
+          (f"; not measured: {', '.join(unmeasured[:4])}" if unmeasured else ""))
+
     # Signal layers
     low, high = (tech.findLayer(name) for name in SIGNAL_LAYERS)
     check(block.getMinRoutingLayer() == low.getRoutingLevel() and block.getMaxRoutingLayer() == high.getRoutingLevel(),

@@ -1,6 +1,6 @@
 # Checks of our own beside sign-off: scan shift through every chain, the four-state reset
-# simulation, the SLVT share and the bank spine note on the flow's results, and both resets from
-# random starts on the RTL
+# simulation, the SLVT share, the bank spine note and the clock trees on the flow's results, and
+# both resets from random starts on the RTL
 
 OWN_BUILD := build/own
 OWN_SCAN = $(PYTHON) scripts/scan_shift_sim.py --out $(OWN_BUILD)/scan
@@ -8,8 +8,27 @@ OWN_RESET = $(PYTHON) scripts/reset_xsim.py --netlist $(BUILD)/6_final.v --out $
 OWN_SLVT = $(PYTHON) scripts/slvt_share.py --out $(OWN_BUILD)/slvt
 OWN_SPINE = $(PYTHON) scripts/bank_spine.py --out $(OWN_BUILD)
 OWN_RANDOM = $(PYTHON) scripts/rtl_random_start.py --out $(OWN_BUILD)/rtl_random_start
+OWN_CLOCK_TREE = make --no-print-directory own-clock-tree
 
-.PHONY: own-checks own-scan own-reset own-slvt own-spine own-random
+# Clock trees of the final layout, one mode and corner a session. The spread of clk_core's clock
+# pins below the latest is judged at SS only and reported at the other corners.
+CLOCK_TREE_DIR = $(OWN_BUILD)/clock_tree
+CLOCK_TREE_MODES = func shift
+CLOCK_TREE_CORNERS = SS TT FF
+CLOCK_TREE_SPREAD_PS = 60
+CLOCK_TREE_SPREAD_CORNERS = SS
+CLOCK_TREE_PORT_PS = 30
+CLOCK_TREE_THREADS = 2
+CLOCK_TREE_JOBS = 2
+CLOCK_TREE_ODB = $(BUILD)/6_final.odb
+# CORNER stands for the session's corner; "placement" estimates the wires instead
+CLOCK_TREE_SPEF = $(BUILD)/views/$(DESIGN_TOP)_CORNER.spef
+CLOCK_TREE_CONSTRAINTS = constraints
+CLOCK_TREE_SESSIONS := $(foreach mode,$(CLOCK_TREE_MODES),$(foreach corner,$(CLOCK_TREE_CORNERS),$(mode)_$(corner)))
+export CLOCK_TREE_DIR CLOCK_TREE_SPREAD_PS CLOCK_TREE_SPREAD_CORNERS CLOCK_TREE_PORT_PS CLOCK_TREE_ODB \
+  CLOCK_TREE_CONSTRAINTS
+
+.PHONY: own-checks own-scan own-reset own-slvt own-spine own-random own-clock-tree
 
 own-scan:
 	@mkdir -p $(OWN_BUILD)
@@ -31,6 +50,35 @@ own-random:
 	@mkdir -p $(OWN_BUILD)
 	$(OWN_RANDOM) 2>&1 | tee $(OWN_BUILD)/rtl_random_start.log
 
+# A session that fails leaves no line, so the verdict counts it as failed
+$(CLOCK_TREE_DIR)/%.line:
+	@mkdir -p $(@D)
+	@echo "clock tree session $*"
+	@export CLOCK_TREE_MODE=$(word 1,$(subst _, ,$*)) CLOCK_TREE_CORNER=$(word 2,$(subst _, ,$*)) \
+	  LIB_FILES="$(views_libs_$(word 2,$(subst _, ,$*)))" \
+	  CLOCK_TREE_SPEF=$(subst CORNER,$(word 2,$(subst _, ,$*)),$(CLOCK_TREE_SPEF)) FLOW_THREADS=$(CLOCK_TREE_THREADS); \
+	  /usr/bin/time -f '%e s\n%M kB peak' -o $(@D)/$*.time \
+	  openroad -no_init -no_splash -threads $(CLOCK_TREE_THREADS) -exit scripts/clock_tree_check.tcl > $(@D)/$*.log 2>&1
+
+own-clock-tree:
+	@rm -rf $(CLOCK_TREE_DIR)
+	@mkdir -p $(CLOCK_TREE_DIR)
+	@make --no-print-directory -k -j $(CLOCK_TREE_JOBS) $(addprefix $(CLOCK_TREE_DIR)/,$(addsuffix .line,$(CLOCK_TREE_SESSIONS))) \
+	  > $(CLOCK_TREE_DIR)/sessions.log 2>&1 || true
+	@failed=""; \
+	for session in $(CLOCK_TREE_SESSIONS); do \
+	  if [ -s $(CLOCK_TREE_DIR)/$$session.line ]; then \
+	    cat $(CLOCK_TREE_DIR)/$$session.line; \
+	    grep -q ' MET$$' $(CLOCK_TREE_DIR)/$$session.line || failed="$$failed $$session"; \
+	  else \
+	    echo "$$session: the session failed ($(CLOCK_TREE_DIR)/$$session.log)"; \
+	    { grep -E '^(Error|\[ERROR)' $(CLOCK_TREE_DIR)/$$session.log || tail -3 $(CLOCK_TREE_DIR)/$$session.log; } | tail -3 || true; \
+	    failed="$$failed $$session"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock tree: FAIL at$$failed"; exit 1; fi; \
+	echo "clock tree: PASS, every target met in every mode and corner"
+
 # Every check runs even when an earlier one fails, and the target fails if any did
 own-checks:
 	@mkdir -p $(OWN_BUILD)
@@ -40,5 +88,6 @@ own-checks:
 	$(OWN_SLVT) 2>&1 | tee $(OWN_BUILD)/slvt.log || failed="$$failed slvt"; \
 	$(OWN_SPINE) 2>&1 | tee $(OWN_BUILD)/bank_spine.log || failed="$$failed spine"; \
 	$(OWN_RANDOM) 2>&1 | tee $(OWN_BUILD)/rtl_random_start.log || failed="$$failed random"; \
+	$(OWN_CLOCK_TREE) 2>&1 | tee $(OWN_BUILD)/clock_tree.log || failed="$$failed clock_tree"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks: passed"
