@@ -10,14 +10,23 @@ create_clock -name clk_reg -period 10000 [get_ports clk_reg]
 set_clock_uncertainty -setup 120 [get_clocks clk_reg]
 set_clock_uncertainty -hold 8 [get_clocks clk_reg]
 
-# Every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes its scan input. The constant goes on the flops' SE pins rather than on
+# scan_en, since with SE at 1 the kit's clock gate model keeps only its falling CLK to GCLK arc
+# (the timer drops the unconditional arc once a conditional one is true), and no register behind
+# a gate would see its active edge. The gates' SE pins stay free, so each gate passes both edges.
+set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filter "lib_pin_name == SE"]
 
 # The resets are held inactive while the chains shift
 set_case_analysis 1 [get_ports rst_core_n]
 set_case_analysis 1 [get_ports rst_reg_n]
 
 source [file join [file dirname [info script]] ports.sdc]
+
+# The tester sets scan_en before the chains shift and holds it while they do, so it reaches the
+# gates with a scan input's setup budget and no hold check
+set_input_delay {*}$core -max 2000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 
 # With scan_en at 1 every scan flop takes its SI input, so a functional D input captures nothing
 # while the chains shift: the scan stage connects each scan flop's SE pin to scan_en, with only

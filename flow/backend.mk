@@ -22,8 +22,8 @@ KLAYOUT ?= klayout
 CTS_KEY := $(call key,flow/cts.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/shift_hold.tcl constraints/func.sdc constraints/ports.sdc,CTS_% LIB_% MACROS PLACE_DONT_USE PLACE_SLEW_MARGIN FLOOR_HALO,$(PLACE_KEY))
 GRT_KEY := $(call key,flow/route_global.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/congestion_image.py,GRT_% CTS_% MACROS ROUTING_% PLACE_DONT_USE PLACE_SLEW_MARGIN,$(CTS_KEY))
 ROUTE_KEY := $(call key,flow/load.tcl flow/route_detail.tcl,DRT_% ROUTING_% GRT_CLOCK_LAYERS,$(GRT_KEY))
-FINISH_KEY := $(call key,flow/finish.tcl,FINISH_% FLOOR_TAPCELL,$(ROUTE_KEY))
-ECO_KEY := $(call key,flow/eco.tcl flow/eco_route.tcl,ECO_% DRT_% FINISH_% FLOOR_TAPCELL PLACE_DONT_USE CTS_WIRE_LAYER CTS_UPSIZE CTS_MACRO_CLOCK_PIN GRT_CLOCK_LAYERS GRT_ADJUSTMENT ROUTING_% LIB_%,$(FINISH_KEY))
+FINISH_KEY := $(call key,flow/finish.tcl flow/layout_image.tcl,FINISH_% FLOOR_TAPCELL,$(ROUTE_KEY))
+ECO_KEY := $(call key,flow/eco.tcl flow/eco_route.tcl flow/layout_image.tcl,ECO_% DRT_% FINISH_% FLOOR_TAPCELL PLACE_DONT_USE CTS_WIRE_LAYER CTS_UPSIZE CTS_MACRO_CLOCK_PIN GRT_CLOCK_LAYERS GRT_ADJUSTMENT ROUTING_% LIB_%,$(FINISH_KEY))
 VIEWS_KEY := $(call key,flow/load.tcl flow/views.tcl flow/clock_report.tcl flow/backend_summary.py,VIEWS_% LIB_% CTS_MACRO_CLOCK_PIN,$(ECO_KEY))
 
 CTS_DONE := $(STAMPS)/cts.$(CTS_KEY)

@@ -71,7 +71,8 @@ global_connect
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
 write_verilog -remove_cells [concat $::env(FINISH_FILL_CELLS) $::env(FLOOR_TAPCELL)] $build/7_eco.v
-save_image -resolution 0.2 $build/7_eco.png
+source [file join [file dirname [info script]] layout_image.tcl]
+layout_image $build/7_eco.png
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules

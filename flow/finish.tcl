@@ -51,7 +51,8 @@ if {$gaps} {
 write_db $build/6_4_finish.odb
 write_def $build/6_4_finish.def
 write_verilog -remove_cells [concat $::env(FINISH_FILL_CELLS) $::env(FLOOR_TAPCELL)] $build/6_4_finish.v
-save_image -resolution 0.2 $build/6_4_finish.png
+source [file join [file dirname [info script]] layout_image.tcl]
+layout_image $build/6_4_finish.png
 
 # Timing on extracted parasitics, read back for each corner before the constraints, since the
 # port budgets count from the register nearest the mean clock arrival, which the constraints
