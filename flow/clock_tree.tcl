@@ -101,12 +101,34 @@ proc pad_subtrees {net spans latest arrivals pads_name} {
   }
 }
 
+# A buffer in front of some loads of a tree net, placed at x y (database units). The database is
+# edited directly, as for the clones, since the resizer's insert_buffer refuses an open
+# incremental global route (EST-0104).
+proc insert_pad {iterms x y name} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_PAD_BUFFER)] $name]
+  set pad_net [odb::dbNet_create $block ${name}_net]
+  $pad_net setSigType CLOCK
+  foreach iterm [$pad getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $pad_net
+    }
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $pad_net
+  }
+  $pad setLocation $x $y
+  $pad setPlacementStatus PLACED
+}
+
 # Skew padding. Each round measures every sink's arrival and pads, from the top of the tree
 # down, the highest node whose whole subtree can move later by at least CTS_PAD_MIN_PS without
 # passing the latest sink, with buffers in front of its input. Returns the buffers added.
 proc pad_clock_tree {prefix update} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set clock_net [[sta::sta_to_db_port [get_ports clk_core]] getNet]
   set padded 0
   for {set round 0} {$round < $::env(CTS_PAD_ROUNDS)} {incr round} {
@@ -122,14 +144,12 @@ proc pad_clock_tree {prefix update} {
     if {![llength $pads]} break
     foreach pad $pads {
       lassign $pad iterms count
-      set pin_names [lmap iterm $iterms { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
       set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
       set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
-      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
       for {set step 0} {$step < min($count, $::env(CTS_PAD_MAX_BUFFERS))} {incr step} {
-        insert_buffer -buffer_cell $::env(CTS_PAD_BUFFER) -net [[[lindex $iterms 0] getNet] getName] \
-          -load_pins $pin_names -location [list $x $y] -buffer_name ${prefix}_$padded
+        insert_pad $iterms $x $y ${prefix}_$padded
         incr padded
       }
     }
@@ -217,7 +237,13 @@ proc sharpen_clock_tree {rounds update} {
   set cloned 0
   for {set round 0} {$round < $rounds} {incr round} {
     set touched {}
-    foreach entry [over_limit] {
+    set over [over_limit]
+    if {[llength $over]} {
+      lassign [lindex [lsort -real -decreasing -index 0 $over] 0] worst pin
+      puts [format "slew round %d: %d tree inputs over %s ps, worst %.1f ps at %s/%s" $round [llength $over] \
+        $::env(CTS_SLOW_SLEW_PS) $worst [[$pin getInst] getName] [[$pin getMTerm] getName]]
+    }
+    foreach entry $over {
       set iterm [lindex $entry 1]
       set driver [[$iterm getNet] getFirstOutput]
       if {$driver eq "NULL" || [dict exists $touched [[$driver getInst] getName]]} continue
