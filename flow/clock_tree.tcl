@@ -192,8 +192,9 @@ proc over_limit {} {
   }
 }
 
-# A copy of a tree cell beside the far half of its loads, on the same inputs. Its loads are
-# halved by place, as the gate clones are.
+# A copy of a tree cell beside it, on the same inputs, driving the far half of its loads, which
+# are halved by place as the gate clones are. A copy among its loads left a long wire at its own
+# input, over 290 ps at SS on trial tree-1.
 proc clone_driver {driver} {
   set block [ord::get_db_block]
   set net [[$driver getFirstOutput] getNet]
@@ -219,9 +220,7 @@ proc clone_driver {driver} {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  set x [median [lmap iterm $group { lindex [[$iterm getInst] getLocation] 0 }]]
-  set y [median [lmap iterm $group { lindex [[$iterm getInst] getLocation] 1 }]]
-  $copy setLocation $x $y
+  $copy setLocation {*}[$driver getLocation]
   $copy setPlacementStatus PLACED
   return 1
 }
