@@ -434,14 +434,17 @@ this table.
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route
 trial*, *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock
 leaf trial (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the
-probes), *Layout run layout-6* and *Release run release-1*. The picture ``place.png`` is of layout-2's placement;
-``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without metal changed no wire)
-and ``layout_1_congestion.png`` its global route congestion; ``layout_2_congestion.png`` is
-layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after its ECO; ``layout_4_congestion.png`` is
-layout-4's global route congestion, drawn by ``flow/congestion_image.py`` in the global route stage;
-``layout_5_place.png`` and ``layout_5_congestion.png`` are layout-5's placement (drawn by
-``flow/place_image.py`` in the placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's routed layout after its ECO,
-reduced from the flow's picture (the ECOs after it changed no wire). ``signoff.csv``
-holds the main figures of the sign-off run of layout-6, written by ``signoff run
-signoff/hje.toml --record`` (as ``make signoff SIGNOFF_FLAGS=--record`` does); sign-off's record
+probes), *Layout run layout-6* and *Release run release-1*. The picture ``place.png`` is of
+layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without
+metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
+``layout_2_congestion.png`` is layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after
+its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, drawn by
+``flow/congestion_image.py`` in the global route stage; ``layout_5_place.png`` and
+``layout_5_congestion.png`` are layout-5's placement (drawn by ``flow/place_image.py`` in the
+placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's final layout
+drawn by ``flow/layout_image.tcl`` (macros, cells and the M7 routes, without the supply), as the
+finish and ECO stages draw theirs. *Tree trial tree-1* records the causes of layout-6's clock spread
+and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of the
+sign-off run of layout-6, written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
+SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.

@@ -158,3 +158,32 @@ applicable: frozen, antenna, rebuilt, levels, faults). Every check and note was 
 inside ``make signoff``, except that the record check now compared the run's figures with
 ``runs/signoff.csv`` (27 of 27 items passed) where ``--record`` had written them.
 
+Weaknesses found after the release
+----------------------------------
+
+These were found by reading release 1.0's reports and scripts after the run, and were listed in
+the README until its rewrite for release 1.1. They stand as found; later commits fixed some of
+them (the ties, the tree's slew, the shift mode's mean clock arrival, whose cause was that the
+timer clocked no register behind a clock gate with ``scan_en`` held at the port). The finish stage
+was found, on a later reading, to read the extraction before the constraints all along; its port
+figures differ from sign-off's because it picks the reference register at two corners at once.
+
+Weaknesses found by reading, not fixed: a single TIELOx1 tie drives 440 unused write-data
+pins of 16 macros (synthesis maps constants with ``hilomap -singleton`` and no later
+stage spreads the ties); the finish stage reads the constraints before the extraction, so its
+port-hold figures count from another reference register than sign-off's (the ECO was fixed,
+the finish report was not); the views' report reads clock slew inside the tree up to 173.1 ps
+at SS (189.9 ps at FF) at the input of ``clkbuf_3_1__f_g_bank[6].u_bank.gated_clk``, a buffer
+the ECO swapped to SLVT, with 96 tree pins over 60 ps at SS, while every clock sink stays under
+60 ps (the constraints set no clock-path transition limit; before the ECO the same pin read
+172.8 ps at SS and 189.4 ps at FF); the hand-off's shift-mode session reads the mean
+``clk_core`` arrival at SS as 482.1 ps against sign-off's 489.3 ps, and ``hje_shift.sdc``
+resolves its port budgets from that session (not traced; OpenSTA passes no clock edge through
+a gate whose test enable is held at 1). In the read-back's tops, an output budget given with
+``-reference_pin`` (as the constraints give every port budget) took the reference register's
+late clock arrival as its capture time in setup (the reference buffer read 505.1 ps, 1.05
+times its 481.1 ps) and its early arrival in hold (457.0 ps): both in the output's favour, by
+about 5% of the reference latency, where OCV would take the opposite edges. The outputs' worst
+slacks there (164.6 ps in setup, 83.9 ps in hold at SS) exceed that. The block alone under its
+own constraints does the same (its reference register's late arrival, 524.2 ps, in the setup of
+``in_ready``); whether sign-off's timing takes the same edges was not read.
