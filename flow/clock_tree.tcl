@@ -242,11 +242,16 @@ proc sharpen_clock_tree {rounds update} {
       puts [format "slew round %d: %d tree inputs over %s ps, worst %.1f ps at %s/%s" $round [llength $over] \
         $::env(CTS_SLOW_SLEW_PS) $worst [[$pin getInst] getName] [[$pin getMTerm] getName]]
     }
+    # Each driver once a round, taken before any edit: a clone's loads would otherwise be seen
+    # over the limit again in the same round and cloned in turn
+    set drivers {}
     foreach entry $over {
-      set iterm [lindex $entry 1]
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL" || [dict exists $touched [[$driver getInst] getName]]} continue
-      set driver [$driver getInst]
+      set driver [[[lindex $entry 1] getNet] getFirstOutput]
+      if {$driver ne "NULL"} {
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+    dict for {name driver} $drivers {
       set master [[$driver getMaster] getName]
       set place [lsearch -exact $ladder $master]
       if {$place < 0} continue
@@ -259,7 +264,7 @@ proc sharpen_clock_tree {rounds update} {
       } else {
         continue
       }
-      dict set touched [$driver getName] 1
+      dict set touched $name 1
     }
     if {![dict size $touched]} break
     uplevel #0 $update
