@@ -485,10 +485,11 @@ The tree is built in this order:
    to the median of its registers, and a leaf still wider than 30 um is split, each part with a copy
    of its buffer.
 3. Every buffer or gate whose net is over 55 ps at SS takes the next size up (BUFx12, BUFx16f,
-   BUFx24, and ICGx1 to ICGx5 for the gates), and one already at the largest size is cloned over the
-   far half of its loads, from the leaves up. Long wires are cut by buffers every 60 um. On layout-6
-   the split leaves' copies hung on the net above them, which reached 173 ps at SS, and the 330 or
-   so registers behind it ran up to 59 ps after the mean.
+   BUFx24, and ICGx1 to ICGx5 for the gates), and one already at the largest size gets a copy beside
+   it that drives the far half of its loads, from the leaves up. Long wires are cut by buffers every
+   60 um. On layout-6 the split leaves' copies hung on the net
+   above them, which reached 173 ps at SS, and the 330 or so registers behind it ran up to 59 ps
+   after the mean.
 4. The early branches are padded with buffers from the top down until every register and macro clock
    pin lies within 40 ps of the latest at SS.
 5. Steps 3, 4 and 3 again run at global route on its own parasitics, before its timing repair. On

@@ -417,12 +417,7 @@ estimate_parasitics -placement
 # Balance. Drivers over the slew limit are sized up or cloned first, so that no branch runs late
 # behind an overloaded net (on layout-6 the split leaves' copies took the net above them to
 # 173 ps at SS), then the early branches are padded, and the slew is repaired once more.
-set update {
-  estimate_parasitics -placement
-  repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
-  detailed_placement
-  estimate_parasitics -placement
-}
+set update {detailed_placement; estimate_parasitics -placement}
 lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
 set padded [pad_clock_tree clkpad $update]
 lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
