@@ -26,7 +26,8 @@ proc median {values} {
   lindex $sorted [expr {[llength $sorted] / 2}]
 }
 
-# Register and macro clock pins of a clock with their arrival at the slow corner, in ps
+# Register and macro clock pins of a clock with the arrival of their active edge at the slow
+# corner, in ps, as the port budgets take it
 proc sink_arrivals {clock} {
   sta::worst_slack_cmd max
   set found {}
@@ -37,7 +38,10 @@ proc sink_arrivals {clock} {
     }
   }
   foreach pin $pins {
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set vertex [lindex [$pin vertices] 0]
+    set edge [::clock_arrival::active_edge $vertex]
+    if {$edge eq ""} continue
+    set arrival [::clock_arrival::at_vertex $vertex $edge]
     if {![dict exists $arrival $clock]} continue
     set corners [dict get $arrival $clock]
     set corner [expr {[dict exists $corners slow] ? "slow" : [lindex $corners 0]}]

@@ -280,6 +280,22 @@ append ::leaf_line [format "\nleaves split over %s um of half-perimeter: %d, the
   $::env(CTS_LEAF_SPAN) $split [expr {double($widest) / $dbu}] $added]
 puts [lindex [split $::leaf_line \n] end]
 
+# Lockup latches open on the falling edge, which comes through the tree's buffers later than the
+# rising one (590.6 ps against a latest rising edge of 548.0 ps at SS on layout-7's first tree),
+# so each hangs on the net above its leaf buffer
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![string match DLL* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  set driver [[$clock getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set above [[[$driver getInst] findITerm A] getNet]
+  $clock disconnect
+  $clock connect $above
+  incr lifted
+}
+append ::leaf_line "\nlockup latches hung one level up: $lifted"
+
 repair_clock_nets -max_wire_length $::env(CTS_WIRE_LENGTH)
 
 set_propagated_clock [all_clocks]
@@ -366,9 +382,23 @@ dict for {name net_name} $macro_nets {
   foreach pin {CLK ENA SE} {
     [$driver findITerm $pin] connect [[$nearest findITerm $pin] getNet]
   }
+  # A buffer after the gate drives the macro's 25 fF pin: the largest gate alone left 74 ps at
+  # its output at SS on layout-7's first tree
+  set gate_net [odb::dbNet_create $block ${driver_name}_gclk]
+  $gate_net setSigType CLOCK
+  [$driver findITerm GCLK] connect $gate_net
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $::env(CTS_BUFFERS) 0]] ${driver_name}_buffer]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   set leaf_net [odb::dbNet_create $block ${driver_name}_clk]
   $leaf_net setSigType CLOCK
-  [$driver findITerm GCLK] connect $leaf_net
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $gate_net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $leaf_net
+    }
+  }
   $macro_pin connect $leaf_net
   set registers [concat {*}[lmap clone $clones { clock_sinks [[$clone findITerm GCLK] getNet] }]]
   dict set leaf_drivers $name [list $driver $registers]
