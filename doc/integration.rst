@@ -12,7 +12,8 @@ Figures marked *layout-6* come from layout run layout-6 after its ECO by clock s
 changed no wire. The hand-off views and their read-back come from the release run's ``make
 signoff`` at commit ``8584cb6`` (*Release run release-1*), whose final database is byte for byte
 layout-6's (the manifest names that commit). The views stage and every stage before it have the
-same keys at both commits. Figures marked
+same keys at both commits. The shift-mode models and their read-back come from a later ``make
+handoff`` on the same final database (see Timing, Shift mode). Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
 
@@ -44,6 +45,12 @@ with one corner loaded, so that no corner takes another's delays.
    * - ``hje_SS_min.lib``, ``hje_TT_min.lib``, ``hje_FF_min.lib``
      - early copy of each model, for the minimum library: the same, with each delay arc
        replaced by the earliest path with the OCV
+   * - ``hje_shift_SS.lib``, ``hje_shift_TT.lib``, ``hje_shift_FF.lib``
+     - shift-mode model of each corner (library ``hje_shift_CORNER``, cell ``hje``), made as the
+       functional one under the shift constraints, with arcs at the scan ports and ``scan_en``
+       only (see Timing, Shift mode)
+   * - ``hje_shift_SS_min.lib``, ``hje_shift_TT_min.lib``, ``hje_shift_FF_min.lib``
+     - early copy of each shift-mode model
    * - ``hje.v``
      - final netlist, without taps, fill and supply connections
    * - ``hje_SS.spef``, ``hje_TT.spef``, ``hje_FF.spef``
@@ -60,6 +67,8 @@ with one corner loaded, so that no corner takes another's delays.
      - mean clock arrival at the registers at SS in each mode, which the port budgets count from
    * - ``readback_SS.txt``, ``readback_TT.txt``, ``readback_FF.txt``
      - the read-back timing comparison at each corner (see Timing)
+   * - ``readback_shift_SS.txt``, ``readback_shift_TT.txt``, ``readback_shift_FF.txt``
+     - the same for the shift-mode models, by scan port
    * - ``manifest.txt``
      - commit of the build and a checksum of every file
 
@@ -185,10 +194,11 @@ Clocks and resets
 
 The functional figures come from the views' clock report of each corner. Sign-off gives the same
 means in both modes at every corner (489.3, 367.4 and 299.3 ps for ``clk_core``, 107.7, 82.1 and
-68.1 ps for ``clk_reg``). The hand-off's clock arrival file for shift mode reads 482.1 ps for
-``clk_core`` at SS instead. That difference was not traced. OpenSTA passes no clock edge through
-a gate whose test enable is held at 1, which would leave the gated registers out of the
-hand-off's mean in shift mode, and ``hje_shift.sdc`` resolves its port budgets from that session. The port registers of ``clk_core`` lie within 30.2 ps
+68.1 ps for ``clk_reg``), and so do the hand-off's clock arrival files at SS, from which
+``hje_func.sdc`` and ``hje_shift.sdc`` resolve their port budgets. The shift-mode file read
+482.1 ps for ``clk_core`` while the shift constraints held ``scan_en`` at 1 at the port, since
+OpenSTA then passed no rising clock edge through the clock gates and the registers behind them
+dropped out of the mean (see Timing, Shift mode). The port registers of ``clk_core`` lie within 30.2 ps
 of their clock's mean at SS (``pairs_taken[3]``), 23.4 ps at TT and 24.0 ps at FF, and those of
 ``clk_reg`` within 2.8 ps at every corner. The 30.2 ps at SS is over the 30 ps that the *HJE
 specification* (Clocks and clock gating) asks for and is listed under Open items in the README.
@@ -250,6 +260,10 @@ Port budgets count from the mean clock arrival at the block's registers, at ever
      - ``clk_core``
      - 2.0 / 0 ns
      - 2.0 / 0 ns
+   * - ``scan_en``, shift mode
+     - ``clk_core``
+     - 2.0 ns, hold not checked
+     -
 
 Every stream input lands in a register at the edge and every stream output leaves from one,
 except ``out_ready``, which drives the load enable of the output register (about 525 enables)
@@ -370,6 +384,91 @@ failed by up to 13.3 ps (``make handoff`` at commit ``746dd72``).
 The model's reset arcs count from the clock pin and cannot hold the block's bound on the resets,
 which counts without clock latency, so they were not compared.
 
+Shift mode
+~~~~~~~~~~
+
+The shift-mode models ``hje_shift_CORNER.lib`` and their early copies ``hje_shift_CORNER_min.lib``
+are made as the functional ones: ``write_timing_model`` under the shift constraints, then the
+input checks and every delay arc found again with the block's OCV. The shift constraints run both
+clocks at 10 ns, hold both resets inactive, and hold the SE pin of every scan flop at 1. They cut
+every path from and to the stream and register ports, so those ports have no arcs in these
+models. The models contain:
+
+- setup and hold at each ``scan_in`` against ``clk_core``
+- an arc to each ``scan_out`` from the clock of the last flop of its chain (``clk_reg`` for
+  chains 5, 6 and 7, ``clk_core`` for the others), and one from ``scan_en`` through the gate that
+  the stitching stage puts on each scan output
+- setup at ``scan_en`` against ``clk_core``, which is the setup of the clock gates' test enables
+
+The arcs from ``scan_en`` are found again as the others are, from the port with no input delay,
+with the hold cut of the constraints taken out so that the early copy gets the earliest path too.
+
+A chip's shift-mode session reads the shift-mode models in place of the functional ones, with the
+early copy as the minimum library, under its own shift constraints (both clocks rising together
+at 100 MHz) and the scan budgets in the table above. As in functional mode, the instance takes no
+derate of its own and the input checks no check derate.
+
+The constant is held at the scan flops and not at the ``scan_en`` port because of the kit's clock
+gates (``ICGx1_ASAP7_75t_L`` and its sizes). They have one rising arc from CLK to GCLK without a
+condition and a falling one whose condition (``ENA + !ENA * SE``) turns true while SE is held at
+1, and OpenSTA then drops the unconditional arc, so no register behind a gate would see a rising
+edge. The gates' test enables are left free and ``scan_en`` reaches them with its setup budget.
+``hje_shift.sdc`` therefore names 16,930 SE pins inside the block, and also the D pins whose hold
+from the other clock is cut. A chip that times the block flat in shift mode must read these
+commands with the block's instance name in front of each pin, and one that times the models must
+leave them out. The read-back does both.
+
+``make handoff`` reads the shift-mode models back at each corner as it does the functional ones,
+under ``hje_shift.sdc`` with the port budgets moved to the top's registers, and with each scan
+port a group of its own, so that a chain missing from a model shows. ``scan_en`` is compared in
+setup only. In the flat top, every pin named inside the block must be found under the instance,
+and the model top leaves those commands out. The read-back fails where the model and the flat top
+differ by more than 10 ps at a port, or where a port has a path in only one of them or in
+neither. The read-back of release 1.0's layout with the shift models (``make handoff`` run from
+21:13 UTC on 2026-12-27 on layout-6's final database, with the hand-off scripts that follow
+commit ``827428e`` and the shift constraints of commit ``9f656eb``), from
+``readback_shift_CORNER.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, model less flat top
+     - hold, model less flat top
+     - worst hold in the flat top, scan inputs / outputs
+     - result
+   * - SS
+     - -2.4 to +3.7 ps
+     - -4.1 to +5.3 ps
+     - 56.7 ps (``scan_in[14]``) / 115.7 ps (``scan_out[6]``)
+     - PASS
+   * - TT
+     - -1.5 to +2.3 ps
+     - -2.4 to +3.0 ps
+     - 36.3 ps (``scan_in[3]``) / 53.2 ps (``scan_out[6]``)
+     - PASS
+   * - FF
+     - -0.9 to +1.5 ps
+     - -1.3 to +1.9 ps
+     - 21.8 ps (``scan_in[3]``) / 18.5 ps (``scan_out[6]``)
+     - PASS
+
+The setup columns include ``scan_en``, whose worst setup slack in the flat top is 4919.5 ps at
+SS (model +0.3 ps), 5638.0 ps at TT and 5759.3 ps at FF. The scan outputs now time the path from
+``scan_en`` through their gates, with about 5.65 ns of setup slack at SS, and the scan inputs keep
+more than 7.5 ns. The block alone and both tops read 489.3 ps at SS for the mean ``clk_core``
+arrival, as in functional mode. The same run rebuilt every functional file (models, early copies,
+SDC, abstract, pin order and read-back) byte for byte as in the release run.
+
+That run first failed at every corner in shift mode. The earliest path of each ``clk_core`` arc to
+a scan output was measured with ``scan_en`` on ``clk_core`` too, so the early copy took the
+``scan_en`` path for the clock arc, and the read-back failed by -347.6 to -524.5 ps in hold at the
+13 scan outputs whose chains end on ``clk_core``. The arcs through from ``scan_en`` were then put
+on a virtual clock of their own, and the shift-mode models and their model tops were made again
+with the same commands on the same database, which passed as in the table. A model written before
+``scan_en`` had its setup budget, without the arcs from ``scan_en``, failed the read-back in setup
+at every scan output by +1886.3 to +2128.5 ps at SS.
+
 Scan
 ----
 
@@ -387,9 +486,9 @@ timing reports of layout-6 after its ECO). The stitching stage inserts them
 as ``DLLx1_ASAP7_75t_L``, and in layout-6's netlist all three are ``DLLx2_ASAP7_75t_R``. Each
 ``scan_out`` is gated with ``scan_en`` in the stitching stage, so it
 reads 0 while ``scan_en`` is low. The chains are stitched in the final netlist, and no separate
-chain description is handed off. Note that the Liberty models are written in functional mode, in
-which the scan inputs have no arc, so the chip times the scan ports in shift mode against the
-budgets above or flat.
+chain description is handed off. The functional Liberty models have no arcs at the scan inputs,
+so the chip times the scan ports in shift mode with the shift-mode models (see Timing, Shift
+mode).
 
 The scan outputs are gated on layout-6. Its sign-off after the ECO (the run from the main
 checkout at commit ``eba27bd``) passed setup and hold at every corner in shift mode. Its
@@ -521,7 +620,7 @@ Caveats
   models, is an estimate.
 - The GDS has no layout for the SRAM macros, and DRC and LVS of the block took them as black
   boxes with their LEF pins.
-- The Liberty models hold for the functional mode only.
+- Each Liberty model holds for its own mode only.
 - The models and the abstract have no antenna data and no power.
 
 What was checked
@@ -542,11 +641,13 @@ What was checked
    * - Liberty models
      - read back by ``make handoff`` at SS, TT and FF on layout-6, each corner's model and early
        copy in a top against the block's netlist in the same top (see Timing): within 7.8 ps at
-       SS, 5.0 ps at TT and 3.4 ps at FF, passing the 10 ps tolerance; all six read by sta; each
-       input check with the OCV at or above the model's own value, and each arc's earliest
-       arrival before its latest, which ``make handoff`` fails otherwise
-     - the shift mode; loads and input slews other than the read-back's (10 fF, the
-       ``BUFx4_ASAP7_75t_R`` driver); another timer than OpenSTA
+       SS, 5.0 ps at TT and 3.4 ps at FF, passing the 10 ps tolerance; the shift-mode models
+       likewise at every scan port and ``scan_en``, within 5.3, 3.0 and 1.9 ps; all twelve read by
+       sta; each input check with the OCV at or above the model's own value, and each arc's
+       earliest arrival before its latest, which ``make handoff`` fails otherwise
+     - loads and input slews other than the read-back's (10 fF, the ``BUFx4_ASAP7_75t_R``
+       driver); another timer than OpenSTA; the shift-mode models in a chip whose own shift
+       constraints differ from the block's
    * - SDC
      - written by the timer from the committed constraints on the final layout
      - read in a chip session
