@@ -39,6 +39,9 @@ CTS_PAD_BUFFER = BUFx12_ASAP7_75t_L
 
 # Global route
 GRT_CLOCK_LAYERS = M4-M7
+# Padding window of the clock tree's balance at global route: the tree stage's 40 ps window left
+# 60.4 ps on layout-7's global route, where the aim after the detailed route is 60 ps
+GRT_SKEW_WINDOW_PS = 30
 # M2 and M3 held back further, since most of the detailed router's first-pass violations lie on
 # them: on layout-4's tree this reached 30% of that pass 15% sooner, with 11% fewer violations
 GRT_ADJUSTMENT = M2 0.60 M3 0.45 M4 0.25 M5 0.25 M6 0.25 M7 0.25

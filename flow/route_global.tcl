@@ -64,9 +64,15 @@ set_dont_use *
 unset_dont_use [concat $::env(CTS_UPSIZE) $::env(CTS_PAD_BUFFER)]
 global_route -start_incremental
 lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+# A narrower window here, since the detailed route moves each sink by a few picoseconds more
+set ::env(CTS_SKEW_WINDOW_PS) $::env(GRT_SKEW_WINDOW_PS)
 set padded [pad_clock_tree grtpad $update]
 lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
 global_route -end_incremental
+
+# The repair's resizer stopped with EST-0104 (inconsistent parasitics state) on the routes that
+# the incremental sessions left, so the design is routed again from scratch
+global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 unset_dont_use *
 set_dont_use $::env(PLACE_DONT_USE)

@@ -17,7 +17,7 @@ from any tie.
 Clock tree
 ----------
 
-The tree scripts were started six times on this placement. Each of the first five was stopped on
+The tree scripts were started seven times on this placement. Each of the first six was stopped on
 a fault that its own log or the trial beside it showed, and the next start carried the fix:
 
 .. list-table::
@@ -47,5 +47,35 @@ a fault that its own log or the trial beside it showed, and the next start carri
      - the wire repair put one more buffer on the same long net in every round, so every sink
        moved about 20 ps later a round and the padding chased the latest from 606.5 to 736.4 ps
      - no wire repair between rounds (``f4cb134``)
+   * - 6 (``f4cb134``)
+     - the tree stage ended with every rising edge from 490.8 to 548.0 ps at SS, but its report
+       read 99.8 ps: the three lockup latches open on the falling edge, which arrived up to
+       590.6 ps; and the 20 macro gates (ICGx5) read 74.0 ps at their outputs, over the 60 ps
+       limit
+     - a buffer after each macro gate, lockup latches one level up, padding on each sink's active
+       edge (``38afe78``)
 
-TREE_RESULTS
+The seventh start (commit ``38afe78``) ran the tree stage in 26 min 56 s (14 min 27 s for the
+tree, 12 min 29 s for hold). Its slew repair sized 11 drivers up and cloned 18 in three rounds,
+the padding added 127 buffers in eight rounds, and the stage's own report (flow/clock_report.tcl,
+placement estimates) reads:
+
+.. code-block:: text
+
+    SS clock pins of clk_core: 16873 registers, 20 macros, from 490.2 to 547.2 ps (57.0 ps), 0 more than 60 ps before the latest
+    SS port registers of clk_core: 1320, mean 517.8 ps, worst 26.9 ps off at out_data[313]$_DFF_P_/CLK (490.9 ps), 0 over 30 ps
+    SS tree slew of clk_core: 22600 pins, worst 54.4 ps at clkbuf_0_g_bank[2].u_bank.gated_clk_part_2/A, 0 over the clock-path limit of 60.0 ps
+    FF clock pins of clk_core: 16873 registers, 20 macros, from 302.6 to 344.0 ps (41.4 ps), 0 more than 60 ps before the latest
+    FF tree slew of clk_core: 22600 pins, worst 50.7 ps at clkbuf_leaf_166_clk_core_regs/A, 0 over the clock-path limit of 60.0 ps
+    tree cells of clk_core: 3371 (1035 of them dummy loads), LVT 3371
+    hold cells: 1833
+
+    after tree           setup slow  -627.7 ps  hold slow  -57.2 ps  cells 78999
+    after setup repair   setup slow    29.1 ps  hold slow  -57.2 ps  cells 79090
+    after hold repair    setup slow    -2.4 ps  hold fast    0.4 ps  cells 80888
+
+Every tree cell is LVT. The macros' arrivals lie from 20.6 ps before to 31.1 ps after their
+bank's register mean. The mean insertion delay, about 518 ps, is 29 ps more than layout-6's,
+since the padding lifts the early branches to the latest one.
+
+GRT_RESULTS
