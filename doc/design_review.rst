@@ -262,8 +262,8 @@ corner of the 60 ps limit, "spread") went straight into the specification.
      - With a standard deviation of 4.8 ps a sink between global and detailed route, two sinks
        among 17,000 can part by about 40 ps, so a 40 ps window can end near 80 ps.
      - high
-     - Kept as an aim. The routed spread is measured against the global route's on layout-7, and
-       the window is narrowed if it misses.
+     - Kept as an aim. The padding at global route works to a 30 ps window (40 ps left 60.4 ps
+       on layout-7's first global route), and the routed spread is measured against it.
      - own check ``clock_tree`` on layout-7 against the global route's tree report
    * - 27
      - A 15 ps hold margin at global route may not leave 6 ps after the detailed route, since

@@ -487,22 +487,22 @@ The tree is built in this order:
 3. Every buffer or gate whose net is over 55 ps at SS takes the next size up (BUFx12, BUFx16f,
    BUFx24, and ICGx1 to ICGx5 for the gates), and one already at the largest size gets a copy beside
    it that drives the far half of its loads, from the leaves up. Long wires are cut by buffers every
-   60 um. On layout-6 the split leaves' copies hung on the net
-   above them, which reached 173 ps at SS, and the 330 or so registers behind it ran up to 59 ps
-   after the mean.
+   60 um. On layout-6 the split leaves' copies hung on the net above them, which reached 173 ps at
+   SS, and the 330 or so registers behind it ran up to 59 ps after the mean.
 4. The early branches are padded with buffers from the top down until every register and macro clock
    pin lies within 40 ps of the latest at SS.
-5. Steps 3, 4 and 3 again run at global route on its own parasitics, before its timing repair. On
-   layout-6 each sink's routed arrival less its arrival on the global route ranged over 40 ps across
-   all sinks (a standard deviation of 4.8 ps), and less its arrival at the tree stage over 52 ps
-   (6.2 ps), so the balance is set where the wires are nearly known.
+5. Steps 3, 4 (to a 30 ps window) and 3 again run at global route on its own parasitics, before its
+   timing repair, and the design is routed again from scratch. On layout-6 each sink's routed
+   arrival less its arrival on the global route ranged over 40 ps across all sinks (a standard
+   deviation of 4.8 ps), and less its arrival at the tree stage over 52 ps (6.2 ps), so the balance
+   is set where the wires are nearly known.
 
 The aim is that every register and macro clock pin lies within 60 ps of the latest at SS after
-routing (the 40 ps window of step 4 plus 20 ps for the detailed route), in both modes, because the
-skew between branches, not the logic, set up most of the hold repair on the first layout. The
-``clk_reg`` tree (60 registers of the register port) is built the same way and stays within a few
-picoseconds. Our own check ``clock_tree`` reads every tree pin's slew, the spread and the port
-registers at SS, TT and FF in both modes on the final layout.
+routing (a window that settles near 30 ps plus the smallest pad at global route, and about 10 ps for
+the detailed route), in both modes, because the skew between branches, not the logic, set up most of
+the hold repair on the first layout. The ``clk_reg`` tree (60 registers of the register port) is
+built the same way and stays within a few picoseconds. Our own check ``clock_tree`` reads every tree
+pin's slew, the spread and the port registers at SS, TT and FF in both modes on the final layout.
 
 Hold is repaired with the kit's delay cells at the tree and at global route, with the scan enable
 left free, so that shift paths between neighbouring leaves are repaired too. The margin at global

@@ -75,7 +75,27 @@ placement estimates) reads:
     after hold repair    setup slow    -2.4 ps  hold fast    0.4 ps  cells 80888
 
 Every tree cell is LVT. The macros' arrivals lie from 20.6 ps before to 31.1 ps after their
-bank's register mean. The mean insertion delay, about 518 ps, is 29 ps more than layout-6's,
-since the padding lifts the early branches to the latest one.
+bank's register mean. The port registers' mean arrival at SS is 517.8 ps on this estimate (on
+layout-6 the tree stage's estimate of all registers was 506.2 ps), since the padding lifts the
+early branches to the latest one.
+
+Global route
+------------
+
+The first global route (commit ``38afe78``, 61 min) balanced the tree on its own parasitics: its
+slew repair sized 16 drivers up and cloned 19 in three rounds, and the padding added 33 buffers
+in seven rounds, which took the sinks from 503.6 to 571.6 ps to 535.8 to 596.2 ps (60.4 ps) at SS.
+Each padding round moved the latest sink a few picoseconds later too, and with the tree stage's
+40 ps window and its 18 ps smallest pad the spread settles near 60 ps. The stage then stopped in
+its first repair round on ``[ERROR EST-0104] inconsistent parasitics state``:
+
+.. code-block:: text
+
+    global route         setup slow   -80.9 ps  tns    -2986.3 ps  hold fast  -17.3 ps  cells 80924
+    clock tree: 16 drivers sized up and 19 cloned, 33 padding buffers, then 2 and 1; clk_core sinks from 535.8 to 596.2 ps at the slow corner
+    after tree balance   setup slow  -108.2 ps  tns    -5955.1 ps  hold fast  -18.5 ps  cells 80977
+
+The second global route (commit ``0f29b2b``) routes the design again from scratch after the
+balance and pads to a 30 ps window there.
 
 GRT_RESULTS
