@@ -430,13 +430,35 @@ this table.
      - passes
      - 82,193
      - 13,980 cell area in a 63,282 die (sign-off)
+   * - ``tree-1``
+     - ``3aa0280``
+     - trial of the release 1.1 tree scripts on layout-4's placement: tree stage (451.2 to 518.6 ps
+       at SS), global route stopped on EST-0104
+     - +21.5 (tree stage)
+     - 0
+     - +5.0 at FF (tree stage)
+     -
+     -
+     - 80,432
+     -
+   * - ``layout-7``
+     - ``3aa0280``
+     - tree stage (``38afe78``, seventh start): 57.0 ps spread, port registers within 26.9 ps,
+       tree slew 54.4 ps at SS, one flavour; first global route stopped on EST-0104
+     - -2.4 (tree stage)
+     - -4.6
+     - +0.4 at FF (tree stage)
+     -
+     -
+     - 80,924
+     -
 
-Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route
-trial*, *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock
-leaf trial (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the
-probes), *Layout run layout-6* and *Release run release-1*. The picture ``place.png`` is of
-layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1 (the ECO without
-metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
+Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
+*Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
+(leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the probes), *Layout
+run layout-6*, *Release run release-1*, *Tree trial tree-1* and *Layout run layout-7*. The picture
+``place.png`` is of layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1
+(the ECO without metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
 ``layout_2_congestion.png`` is layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after
 its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, drawn by
 ``flow/congestion_image.py`` in the global route stage; ``layout_5_place.png`` and
