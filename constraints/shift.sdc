@@ -22,10 +22,11 @@ set_case_analysis 1 [get_ports rst_reg_n]
 
 source [file join [file dirname [info script]] ports.sdc]
 
-# The tester sets scan_en before the chains shift and holds it while they do, so it reaches the
-# gates with a scan input's setup budget and no hold check
-set_input_delay {*}$core -max 2000 [get_ports scan_en]
-set_input_delay {*}$core -min 0 [get_ports scan_en]
+# The tester sets scan_en before the chains shift and holds it while they do, so at the clock
+# gates it is bounded like a reset: the input delay only gives the timer a start point, one
+# shift period replaces its setup check, and there is no hold relation
+set_input_delay -clock clk_core 0 [get_ports scan_en]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]
 set_false_path -hold -from [get_ports scan_en]
 
 # With scan_en at 1 every scan flop takes its SI input, so a functional D input captures nothing
