@@ -492,10 +492,11 @@ The tree is built in this order:
 4. The early branches are padded with buffers from the top down until every register and macro clock
    pin lies within 40 ps of the latest at SS.
 5. Steps 3, 4 (to a 30 ps window) and 3 again run at global route on its own parasitics, before its
-   timing repair, and the design is routed again from scratch. On layout-6 each sink's routed
-   arrival less its arrival on the global route ranged over 40 ps across all sinks (a standard
-   deviation of 4.8 ps), and less its arrival at the tree stage over 52 ps (6.2 ps), so the balance
-   is set where the wires are nearly known.
+   timing repair, and the design is routed again from scratch. (On layout-7 this step did not yet
+   work: see *Layout run layout-7*.) On layout-6 each sink's routed arrival less its arrival on the
+   global route ranged over 40 ps across all sinks (a standard deviation of 4.8 ps), and less its
+   arrival at the tree stage over 52 ps (6.2 ps), so the balance is set where the wires are nearly
+   known.
 
 The aim is that every register and macro clock pin lies within 60 ps of the latest at SS after
 routing (a window that settles near 30 ps plus the smallest pad at global route, and about 10 ps for

@@ -98,4 +98,35 @@ its first repair round on ``[ERROR EST-0104] inconsistent parasitics state``:
 The second global route (commit ``0f29b2b``) routes the design again from scratch after the
 balance and pads to a 30 ps window there.
 
-GRT_RESULTS
+The second global route (commit ``0f29b2b``, 40 min 44 s) padded to the 30 ps window on the
+incremental routes, which took the sinks from 503.6 to 571.6 ps to 545.9 to 593.6 ps (47.7 ps) in
+three rounds; the latest sink moved 20.7 ps later in the second round, as if a pad had gone in
+above it, which was not traced. Four pad inputs stayed over 55 ps (worst 63.3 ps at
+``grtpad_18/A``), and the slew repair stopped there since their drivers were at the top of their
+ladder or could not be cloned. The whole new global route then read the same tree at 523.0 to
+599.3 ps (76.3 ps): the incremental sessions had routed the new clock nets otherwise than a whole
+route does, so a balance set on them does not hold. The stage then stopped again with
+``[ERROR EST-0104] inconsistent parasitics state`` in its first repair round, so the incremental routes are not its cause; the
+tree edits made in the same session under global-route parasitics are the likely one:
+
+.. code-block:: text
+
+    global route         setup slow   -80.9 ps  tns    -2986.3 ps  hold fast  -17.3 ps  cells 80924
+    clock tree: 16 drivers sized up and 19 cloned, 43 padding buffers, then 2 and 1; clk_core sinks from 523.0 to 599.3 ps at the slow corner
+    after tree balance   setup slow  -114.1 ps  tns    -2268.0 ps  hold fast  -30.3 ps  cells 80987
+
+Layout-7 stops here for this session. What it shows for the next start:
+
+- The balance at global route has to be measured on whole global routes, as the detailed router
+  will follow them (on layout-6 a whole new global route of the final database followed the
+  routed arrivals with a standard deviation of 4.8 ps a sink), and repeated after each round of
+  pads, rather than on incremental routes.
+- The repair after the balance must not share its session with the tree's database edits: the
+  balance writes its database and a fresh session reads it for the global route's repair, as
+  the tree stage's two steps do.
+- The tree stage's figures (57.0 ps, 26.9 ps, 54.4 ps, one flavour) stand on placement
+  estimates only; the first global route read the same tree at 503.6 to 571.6 ps (68.0 ps)
+  before its padding.
+
+Not run on layout-7: the global route's repair, detailed route, finish, ECO, views, sign-off, the
+own checks and the hand-off.
