@@ -128,5 +128,11 @@ Layout-7 stops here for this session. What it shows for the next start:
   estimates only; the first global route read the same tree at 503.6 to 571.6 ps (68.0 ps)
   before its padding.
 
+An inspection run then tried the second point on the tree stage's database: one session
+routed it globally, sized up 5 tree drivers and cloned 19 under the global route's parasitics and
+wrote its database, and a fresh session read that, routed it globally again and ran the
+repair's ``repair_design`` without error (354 buffers in 184 nets). The scripts of that run are
+not part of the flow yet.
+
 Not run on layout-7: the global route's repair, detailed route, finish, ECO, views, sign-off, the
 own checks and the hand-off.
