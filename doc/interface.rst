@@ -151,10 +151,10 @@ beat order. ``in_ready`` is low while the mode is idle, while a mode switch or a
 and while ``rst_core_n`` or its synchronized copy is active.
 
 East stream. A pair line holds 1 to 8 (build row ID, probe row ID) pairs in pairs 0 to
-``out_count`` - 1. Unused pairs read zero. A spill line holds 1 to 8 tuples of one partition with
-``out_spill`` high and ``out_partition`` set. A full spill line has 8 tuples, and a partial line,
-sent by a flush, fewer. ``out_valid`` is low from the fourth ``clk_core`` edge after ``rst_core_n``
-falls until the engine sends a line.
+``out_count`` - 1. Unused pairs and tuple slots read zero. A spill line holds 1 to 8 tuples of one
+partition with ``out_spill`` high and ``out_partition`` set. A full spill line has 8 tuples, and a
+partial line, sent by a flush, fewer. ``out_valid`` is low from the fourth ``clk_core`` edge after
+``rst_core_n`` falls until the engine sends a line.
 
 Hash and fields
 ---------------
@@ -236,7 +236,8 @@ Mode switch. Every write to MODE starts a switch, also one that names the active
 5. Entering build clears the table: table_valid falls, every bucket is emptied (256 cycles), every
    bank's node store and OVERFLOW bit are cleared, and table_valid rises. Entering any other mode
    leaves the table as it is.
-6. The active mode becomes MODE, busy falls and intake resumes unless the mode is idle.
+6. The active mode becomes MODE, busy falls and intake resumes unless the mode is idle or a switch
+   or flush is waiting.
 
 A MODE write while a switch is in progress does not interrupt it. The switch runs to its end and a
 new switch then starts to the last value written. Writing MODE = 2 again while in build therefore
@@ -246,8 +247,9 @@ every partial line before a new PARTITION_FIELD applies, so that no spill line m
 Flush. Writing CONTROL with bit 0 set stops intake, lets every tuple already taken finish, and in
 partition mode sends every partial line. Busy stays high, and intake stays stopped, until the last
 line has been taken. In build and probe mode a flush only drains the pipeline. A flush that arrives
-during a switch is carried out after it. A flush and a switch requested together (one never
-overtakes the other, since each write is one access) are done in the order written.
+during a switch is carried out after it. While a switch or flush is in progress, a later MODE write
+joins the one waiting switch, which goes to the last value written, and a later flush joins the one
+waiting flush. The two run in the order of their first writes.
 
 Registers
 ---------
@@ -325,22 +327,23 @@ and writes to them, and to read-only registers, are acknowledged and have no eff
      - spill lines taken at the east port
 
 Reads of MODE, BASE_PARTITION and PARTITION_FIELD return the value last written, which may not be
-active yet. The counters are 32 bits, wrap at 2^32, and are cleared by ``rst_core_n`` and by
-CLEAR_COUNTERS. An event in the cycle of CLEAR_COUNTERS is not counted. STATUS.busy is high while
-a switch or flush is pending or running, or while any tuple, pair or line is inside the engine
-(including a line waiting at the east port, and tuples held in partial lines in partition mode
-until a flush sends them).
+active yet. Bits outside the listed fields read zero. The counters are 32 bits, wrap at 2^32, and
+are cleared by ``rst_core_n`` and by CLEAR_COUNTERS. An event in the cycle of CLEAR_COUNTERS is not
+counted. STATUS.busy is high while a switch or flush is pending or running, or while any tuple, pair
+or line is inside the engine (including a line waiting at the east port, and tuples held in partial
+lines in partition mode until a flush sends them).
 
 Register access
 ---------------
 
-An access starts at a ``clk_reg`` edge where ``reg_req`` is high and the port is idle. The port
-then holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` as sampled at that edge, and the host
-must keep them and ``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one
-``clk_reg`` cycle, with ``reg_rdata`` valid (zero after a write). ``reg_rdata`` holds its value until the next
-``reg_ack``. The port is idle again about six ``clk_reg`` cycles after the request is taken; a
-``reg_req`` held high meanwhile is taken as a new access once it is idle. An access takes about
-four ``clk_reg`` cycles from request to ``reg_ack`` when the core is not in reset.
+An access starts at a ``clk_reg`` edge where ``reg_req`` is high and the port is idle. The port then
+holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` as sampled at that edge, and the host must keep
+them and ``reg_req`` until ``reg_ack``. ``reg_ack`` is high for exactly one ``clk_reg`` cycle, with
+``reg_rdata`` valid (zero after a write). ``reg_rdata`` holds its value until the next ``reg_ack``.
+``reg_ack`` rises at the third ``clk_reg`` edge after the edge that takes the request, and a
+``reg_req`` held high is taken as a new access at the sixth edge after the one that took the access
+before. These edges hold when the core is not in reset and both clocks run at their rated periods;
+each synchronizer that resolves late adds one edge.
 
 A write takes effect in the core before ``reg_ack``. A read returns the register's value at one
 core edge between the request and ``reg_ack``.
@@ -363,18 +366,20 @@ Resets
      - the register port's handshake: ``reg_ack`` low
 
 ``rst_core_n`` alone, asserted at any time, including in the middle of traffic or of a register
-access: ``in_ready`` and ``out_valid`` are low from the fourth ``clk_core`` edge after the pin falls and
-stay low until the engine is out of reset and in a mode that takes tuples. Tuples and lines in
-flight are lost. A register access pending across the reset is not acknowledged while the core is
-in reset, and is carried out once the core is out of reset, so that a write may take effect twice
-if the reset falls between its effect and its acknowledge. Read data already on its way to the
-``clk_reg`` side is held stable, since the core's read data register has no reset and loads only
-when it serves an access.
+access: ``in_ready`` and ``out_valid`` are low from the fourth ``clk_core`` edge after the pin falls
+and stay low until the engine is out of reset and in a mode that takes tuples. Tuples and lines in
+flight are lost. ``reg_ack`` is low from the fourth ``clk_reg`` edge after the pin falls until the
+core is out of reset. An access acknowledged before then was served before the reset took hold, and
+a write among them is cleared by the reset. Every other access pending across the reset is carried
+out once the core is out of reset, so that a write may take effect twice if the reset falls between
+its effect and its acknowledge. Read data already on its way to the ``clk_reg`` side is held stable,
+since the core's read data register has no reset and loads only when it serves an access.
 
-``rst_reg_n`` alone: ``reg_ack`` is low from the fourth ``clk_reg`` edge after the pin falls
-until the reset ends. An access under way either takes
-effect in the core once, or not at all, and is not acknowledged. The core is not otherwise
-disturbed. After the reset the port is idle as soon as the core has seen its request fall.
+``rst_reg_n`` alone: ``reg_ack`` is low from the fourth ``clk_reg`` edge after the pin falls until
+the reset ends. An access under way may still be acknowledged up to the third ``clk_reg`` edge after
+the pin falls. Otherwise it takes effect in the core once, or not at all, and is not acknowledged.
+The core is not otherwise disturbed. After the reset the port is idle as soon as the core has seen
+its request fall.
 
 Both together, from any start state: each must meet its own minimum length, measured from the
 later of the two falling edges. The engine then starts idle, with no register access carried out
