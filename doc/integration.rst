@@ -12,8 +12,8 @@ Figures marked *layout-6* come from layout run layout-6 after its ECO by clock s
 changed no wire. The hand-off views and their read-back come from the release run's ``make
 signoff`` at commit ``8584cb6`` (*Release run release-1*), whose final database is byte for byte
 layout-6's (the manifest names that commit). The views stage and every stage before it have the
-same keys at both commits. The shift-mode models and their read-back come from a later ``make
-handoff`` on the same final database (see Timing, Shift mode). Figures marked
+same keys at both commits. No shift-mode model or read-back stands for the present shift
+constraints yet (see Timing, Shift mode). Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
 
@@ -262,7 +262,7 @@ Port budgets count from the mean clock arrival at the block's registers, at ever
      - 2.0 / 0 ns
    * - ``scan_en``, shift mode
      - ``clk_core``
-     - 2.0 ns, hold not checked
+     - 2.0 / 0 ns
      -
 
 Every stream input lands in a register at the edge and every stream output leaves from one,
@@ -390,84 +390,42 @@ Shift mode
 The shift-mode models ``hje_shift_CORNER.lib`` and their early copies ``hje_shift_CORNER_min.lib``
 are made as the functional ones: ``write_timing_model`` under the shift constraints, then the
 input checks and every delay arc found again with the block's OCV. The shift constraints run both
-clocks at 10 ns, hold both resets inactive, and hold the SE pin of every scan flop at 1. They cut
-every path from and to the stream and register ports, so those ports have no arcs in these
-models. The models contain:
+clocks at 10 ns and hold both resets inactive. They cut every path from and to the stream and
+register ports, so those ports have no arcs in these models. The models contain:
 
 - setup and hold at each ``scan_in`` against ``clk_core``
 - an arc to each ``scan_out`` from the clock of the last flop of its chain (``clk_reg`` for
   chains 5, 6 and 7, ``clk_core`` for the others), and one from ``scan_en`` through the gate that
   the stitching stage puts on each scan output
-- setup at ``scan_en`` against ``clk_core``, which is the setup of the clock gates' test enables
+- setup and hold at ``scan_en`` against ``clk_core``, which are those of the SE pins of every scan
+  flop and every clock gate
 
-The arcs from ``scan_en`` are found again as the others are, from the port with no input delay,
-with the hold cut of the constraints taken out so that the early copy gets the earliest path too.
+The arcs from ``scan_en`` to the scan outputs are found again as the others are, from the port
+with no input delay.
 
 A chip's shift-mode session reads the shift-mode models in place of the functional ones, with the
 early copy as the minimum library, under its own shift constraints (both clocks rising together
 at 100 MHz) and the scan budgets in the table above. As in functional mode, the instance takes no
 derate of its own and the input checks no check derate.
 
-The constant is held at the scan flops and not at the ``scan_en`` port because of the kit's clock
-gates (``ICGx1_ASAP7_75t_L`` and its sizes). They have one rising arc from CLK to GCLK without a
-condition and a falling one whose condition (``ENA + !ENA * SE``) turns true while SE is held at
-1, and OpenSTA then drops the unconditional arc, so no register behind a gate would see a rising
-edge. The gates' test enables are left free and ``scan_en`` reaches them with its setup budget.
-``hje_shift.sdc`` therefore names 16,930 SE pins inside the block, and also the D pins whose hold
-from the other clock is cut. A chip that times the block flat in shift mode must read these
-commands with the block's instance name in front of each pin, and one that times the models must
-leave them out. The read-back does both.
+No case analysis holds ``scan_en`` or the SE pins in shift mode: ``scan_en`` has the scan ports'
+budget, 2.0 ns against ``clk_core`` with its hold checked, and every SE pin is timed from it. The
+kit's clock gates (``ICGx1_ASAP7_75t_L`` and its sizes) are a second reason: they have one rising
+arc from CLK to GCLK without a condition and a falling one whose condition (``ENA + !ENA * SE``)
+turns true while SE is held at 1, and OpenSTA then drops the unconditional arc, so no register
+behind a gate would see a rising edge. ``hje_shift.sdc`` names pins inside the block only where
+the hold of a D input from the other clock is cut. A chip that times the block flat in shift mode
+must read these commands with the block's instance name in front of each pin, and one that times
+the models must leave them out. The read-back does both.
 
 ``make handoff`` reads the shift-mode models back at each corner as it does the functional ones,
 under ``hje_shift.sdc`` with the port budgets moved to the top's registers, and with each scan
 port a group of its own, so that a chain missing from a model shows. ``scan_en`` is compared in
-setup only. In the flat top, every pin named inside the block must be found under the instance,
-and the model top leaves those commands out. The read-back fails where the model and the flat top
-differ by more than 10 ps at a port, or where a port has a path in only one of them or in
-neither. The read-back of release 1.0's layout with the shift models (``make handoff`` run from
-21:13 UTC on 2026-12-27 on layout-6's final database, with the hand-off scripts that follow
-commit ``827428e`` and the shift constraints of commit ``9f656eb``), from
-``readback_shift_CORNER.txt``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - setup, model less flat top
-     - hold, model less flat top
-     - worst hold in the flat top, scan inputs / outputs
-     - result
-   * - SS
-     - -2.4 to +3.7 ps
-     - -4.1 to +5.3 ps
-     - 56.7 ps (``scan_in[14]``) / 115.7 ps (``scan_out[6]``)
-     - PASS
-   * - TT
-     - -1.5 to +2.3 ps
-     - -2.4 to +3.0 ps
-     - 36.3 ps (``scan_in[3]``) / 53.2 ps (``scan_out[6]``)
-     - PASS
-   * - FF
-     - -0.9 to +1.5 ps
-     - -1.3 to +1.9 ps
-     - 21.8 ps (``scan_in[3]``) / 18.5 ps (``scan_out[6]``)
-     - PASS
-
-The setup columns include ``scan_en``, whose worst setup slack in the flat top is 4919.5 ps at
-SS (model +0.3 ps), 5638.0 ps at TT and 5759.3 ps at FF. The scan outputs now time the path from
-``scan_en`` through their gates, with about 5.65 ns of setup slack at SS, and the scan inputs keep
-more than 7.5 ns. The block alone and both tops read 489.3 ps at SS for the mean ``clk_core``
-arrival, as in functional mode. The same run rebuilt every functional file (models, early copies,
-SDC, abstract, pin order and read-back) byte for byte as in the release run.
-
-That run first failed at every corner in shift mode. The earliest path of each ``clk_core`` arc to
-a scan output was measured with ``scan_en`` on ``clk_core`` too, so the early copy took the
-``scan_en`` path for the clock arc, and the read-back failed by -347.6 to -524.5 ps in hold at the
-13 scan outputs whose chains end on ``clk_core``. The arcs through from ``scan_en`` were then put
-on a virtual clock of their own, and the shift-mode models and their model tops were made again
-with the same commands on the same database, which passed as in the table. A model written before
-``scan_en`` had its setup budget, without the arcs from ``scan_en``, failed the read-back in setup
-at every scan output by +1886.3 to +2128.5 ps at SS.
+setup and hold. In the flat top, every pin named inside the block must be found under the
+instance, and the model top leaves those commands out. The read-back fails where the model and the
+flat top differ by more than 10 ps at a port, or where a port has a path in only one of them or
+in neither. No read-back has been run under the present shift constraints; the one under the
+earlier constraints is in *Shift-mode constraints and models*.
 
 Scan
 ----

@@ -512,13 +512,15 @@ sign-off is to read at least 6 ps at FF and SS in both modes, as margin for the 
 After routing only data cells change flavour for hold.
 
 Scan. Every flop becomes an SDFH scan flop after placement, in 16 chains stitched by location.
-Within each 20 um band of its strip a chain runs through the flops of one clock net before the
-next, so that few shift paths join two branches of the tree. No chain mixes the clocks without a
-lockup latch, and no chain ends on a synchronizer's first stage. Each ``scan_out`` is the AND of
-its chain's last flop and ``scan_en``, added by the stitching, so it reads 0 outside shift. Scan
-shift runs both clocks at 100 MHz, and the flow repairs the hold of the scan ports, the lockup
-latches and the paths between the clocks under the shift clocks with ``scan_en`` free, since the
-functional constraints leave them out.
+Within each 20 um band of its strip a chain runs through the flops of one clock net before the next,
+so that few shift paths join two branches of the tree. No chain mixes the clocks without a lockup
+latch, and no chain ends on a synchronizer's first stage. Each ``scan_out`` is the AND of its
+chain's last flop and ``scan_en``, added by the stitching, so it reads 0 outside shift. Scan shift
+runs both clocks at 100 MHz, and the flow repairs the hold of the scan ports, the lockup latches and
+the paths between the clocks under the shift clocks with ``scan_en`` free, since the functional
+constraints leave them out. In shift mode ``scan_en`` has the scan ports' budget, 2.0 ns against
+``clk_core`` with its hold checked, and the SE pin of every scan flop and clock gate is timed from
+it.
 
 Request FIFO depth and probe slots
 -----------------------------------

@@ -44,7 +44,7 @@ set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[\d+:\d+\]\s
 
 # Port groups, each with its side of the path and the checks compared. In shift mode only the
 # scan ports are timed, each port a group of its own, so that a chain without its arc in the model
-# shows. scan_en has a setup budget only, since its hold is cut.
+# shows. scan_en is compared for setup and hold, as the other scan ports are.
 if {$mode eq "func"} {
   set groups {
     west_in {-from {in_valid in_data* in_mask*}}
@@ -55,7 +55,7 @@ if {$mode eq "func"} {
     register_out {-to {reg_ack reg_rdata*}}
   }
 } else {
-  set groups {scan_en {-from {scan_en} setup}}
+  set groups {scan_en {-from {scan_en}}}
   foreach {- direction range name} $declarations {
     if {$name ni {scan_in scan_out} || ![regexp {\[(\d+):(\d+)\]} $range -> high low]} continue
     for {set bit $low} {$bit <= $high} {incr bit} {

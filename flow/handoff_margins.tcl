@@ -142,8 +142,6 @@ foreach clock [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $c
 
 # Arcs through from an input (scan_en to each scan_out in shift mode) start at the input with no
 # delay, on a virtual clock of their own so that no clock arc's earliest path runs through them.
-# The shift constraints cut the hold from scan_en, so that cut is taken out to find the earliest
-# path as well.
 foreach input [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $clocks }]]] {
   if {[llength [get_clocks -quiet $input]]} continue
   if {![llength [get_clocks -quiet through_arcs]]} {
@@ -152,7 +150,6 @@ foreach input [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $c
   set ports [lmap {port clocks} $arcs { if {![dict exists $clocks $input]} continue; set port }]
   set_input_delay -clock through_arcs 0 [get_ports $input]
   set_output_delay -clock through_arcs -add_delay 0 [get_ports $ports]
-  unset_path_exceptions -hold -from [get_ports $input]
   puts "$input: [llength $ports] outputs with delay arcs through from the input"
 }
 proc arrival {clock edge port side} {

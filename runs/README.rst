@@ -456,7 +456,8 @@ this table.
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
 (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the probes), *Layout
-run layout-6*, *Release run release-1*, *Tree trial tree-1* and *Layout run layout-7*. The picture
+run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7* and *Shift-mode
+constraints and models*. The picture
 ``place.png`` is of layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1
 (the ECO without metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
 ``layout_2_congestion.png`` is layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after

@@ -1,21 +1,11 @@
 # Clock tree targets on a layout, in one mode at one corner
-source flow/load.tcl
-read_timing_views
-read_db $::env(CLOCK_TREE_ODB)
+source scripts/own_session.tcl
+open_layout $::env(CLOCK_TREE_ODB) $::env(CLOCK_TREE_SPEF)
 
 set mode $::env(CLOCK_TREE_MODE)
 set corner $::env(CLOCK_TREE_CORNER)
 set out $::env(CLOCK_TREE_DIR)
 file mkdir $out
-
-# Extracted parasitics of the corner, or the placement estimate for a layout before routing
-if {$::env(CLOCK_TREE_SPEF) eq "placement"} {
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-  estimate_parasitics -placement
-} else {
-  read_spef $::env(CLOCK_TREE_SPEF)
-}
 
 set ::clock_tree_built 1
 source $::env(CLOCK_TREE_CONSTRAINTS)/$mode.sdc
