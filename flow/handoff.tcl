@@ -171,19 +171,26 @@ if {$listed != $ports} {
 # block's derates. The model takes the inputs' checks and each arc's latest path, and its early
 # copy (hje_CORNER_min.lib, read with read_liberty -min) the same checks and each arc's earliest
 # path, so that a top gives the instance no derate of its own. Each arc's table is replaced as
-# a whole, by the arrivals found at its loads; its transition tables stay the model's.
+# a whole, by the arrivals found at its loads; its transition tables stay the model's. The
+# shift-mode models (hje_shift_CORNER.lib and hje_shift_CORNER_min.lib) are made the same way
+# from the model that flow/handoff_margins.tcl writes under the shift constraints.
 set margin_slack_ps 0.5
 proc table_line {line values} {
   regexp {^(\s*values\(")[^"]+("\);)$} $line -> head tail
   return "$head[join [lmap value $values { format %.5f $value }] {, }]$tail"
 }
-foreach corner $::env(VIEWS_CORNERS) {
-  set stream [open $views/hje_$corner.lib]
+set models [concat {*}[lmap mode $::env(HANDOFF_MODES) {
+  concat {*}[lmap corner $::env(VIEWS_CORNERS) { list $mode $corner }]
+}]]
+foreach {mode corner} $models {
+  set base [model_name $mode $corner]
+  set suffix [string range $base 4 end]
+  set stream [open [expr {$mode eq "func" ? "$views/$base.lib" : "$::env(HANDOFF_CHECK_DIR)/$base.lib"}]]
   set liberty [read $stream]
   close $stream
 
   set margins {}
-  set stream [open $::env(HANDOFF_CHECK_DIR)/margins_$corner.tsv]
+  set stream [open $::env(HANDOFF_CHECK_DIR)/margins_$suffix.tsv]
   gets $stream
   while {[gets $stream row] >= 0} {
     lassign [split $row \t] port clock kind edge model value
@@ -203,45 +210,56 @@ foreach corner $::env(VIEWS_CORNERS) {
     }
     set value [dict get $margins $port $clock $kind $edge]
     if {$value < $model - $margin_slack_ps} {
-      lappend failures [format "hje_%s.lib: %s %s %s %s is %.1f ps with the derates, below the nominal %.1f" \
-        $corner $port $kind $clock $edge $value $model]
+      lappend failures [format "%s.lib: %s %s %s %s is %.1f ps with the derates, below the nominal %.1f" \
+        $base $port $kind $clock $edge $value $model]
     }
     regexp {^(\s*values\(")\S+("\);)$} [lindex $lines $index] -> head tail
     lset lines $index [format "%s%.5f%s" $head [expr {max($value, $model)}] $tail]
     incr replaced
   }
   if {!$replaced} {
-    lappend failures "hje_$corner.lib: no input check took the derates"
+    lappend failures "$base.lib: no input check took the derates"
   }
-  puts "hje_$corner.lib: $replaced input checks with the block's derates, $kept left at the model's value"
+  puts "$base.lib: $replaced input checks with the block's derates, $kept left at the model's value"
 
-  # Delay arcs: the latest arrival in the model, the earliest in its early copy
+  # Delay arcs: the latest arrival in the model, the earliest in its early copy. In shift mode
+  # the constraints cut every path to the stream and register outputs, and write_timing_model
+  # keeps their arcs all the same, so an arc without a path at any load is taken out there.
   set arrivals {}
-  set stream [open $::env(HANDOFF_CHECK_DIR)/arcs_$corner.tsv]
+  set unreached {}
+  set stream [open $::env(HANDOFF_CHECK_DIR)/arcs_$suffix.tsv]
   gets $stream
   while {[gets $stream row] >= 0} {
     lassign [split $row \t] port clock edge load model latest earliest
     if {$latest ne "-"} {
       dict set arrivals $port $clock $edge [format %.5f $load] [list $model $latest $earliest]
+    } else {
+      dict incr unreached [list $port $clock $edge]
     }
   }
   close $stream
   set early_lines $lines
   set arcs 0
+  set removed {}
   dict for {index arc} [output_arc_lines $lines] {
     lassign $arc port clock edge loads values
+    if {$mode ne "func" && [dict exists $unreached [list $port $clock $edge]] && \
+      [dict get $unreached [list $port $clock $edge]] == [llength $loads]} {
+      lappend removed [timing_group $lines $index]
+      continue
+    }
     set latest {}
     set earliest {}
     foreach load $loads model $values {
       set key [list $port $clock $edge [format %.5f $load]]
       if {![dict exists $arrivals {*}$key]} {
-        lappend failures "hje_$corner.lib: the arc from $clock to $port ($edge) at $load fF was not found again"
+        lappend failures "$base.lib: the arc from $clock to $port ($edge) at $load fF was not found again"
         break
       }
       lassign [dict get $arrivals {*}$key] - late early
       if {!($early > 0 && $late >= $early)} {
-        lappend failures [format "hje_%s.lib: the arc from %s to %s (%s) at %s fF has the earliest path at %s ps and the latest at %s ps" \
-          $corner $clock $port $edge $load $early $late]
+        lappend failures [format "%s.lib: the arc from %s to %s (%s) at %s fF has the earliest path at %s ps and the latest at %s ps" \
+          $base $clock $port $edge $load $early $late]
       }
       lappend latest $late
       lappend earliest $early
@@ -252,12 +270,16 @@ foreach corner $::env(VIEWS_CORNERS) {
     incr arcs
   }
   if {!$arcs} {
-    lappend failures "hje_$corner.lib: no delay arc took the derates"
+    lappend failures "$base.lib: no delay arc took the derates"
   }
-  puts "hje_$corner.lib: $arcs delay arcs with the block's derates"
+  foreach range [lsort -unique -integer -index 0 -decreasing $removed] {
+    set lines [lreplace $lines {*}$range]
+    set early_lines [lreplace $early_lines {*}$range]
+  }
+  puts "$base.lib: $arcs delay arcs with the block's derates, [llength [lsort -unique $removed]] timing groups without a path taken out"
 
   foreach variant {"" _min} variant_lines [list $lines $early_lines] {
-    set name hje_$corner$variant
+    set name $base$variant
     set liberty [join $variant_lines "\n"]
     if {![regsub {library \(hje_\w+\)} $liberty "library ($name)" liberty]} {
       lappend failures "$name.lib has no library name"
@@ -280,7 +302,8 @@ foreach corner $::env(VIEWS_CORNERS) {
     set liberty [string map [list $line "$line\n[join $maps \n]"] $liberty]
     set paths [expr {$variant eq "" ? "latest path (late clock and data), for setup" : \
       "earliest path (early clock and data), for hold: read it with read_liberty -min"}]
-    set note [join [list "/* Written by flow/handoff.tcl from write_timing_model at $corner." \
+    set under [expr {$mode eq "func" ? "" : " in $mode mode"}]
+    set note [join [list "/* Written by flow/handoff.tcl from write_timing_model at $corner$under." \
       "   Setup and hold at the inputs include the block's on-chip variation: late data and early" \
       "   clock for setup, early data and late clock for hold. Each delay arc from a clock to an" \
       "   output is the block's $paths." \

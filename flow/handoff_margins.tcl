@@ -1,24 +1,27 @@
-# Setup and hold of the timing model's inputs with the block's on-chip variation, one corner a
-# session. write_timing_model sets the constraints' derates aside, so its checks at the inputs
-# take the data and the clock inside the block at nominal delay, which left each input's setup
-# and hold some 40 ps short at SS against the netlist. Here each check is found again as the
+# Setup and hold of the timing model's inputs with the block's on-chip variation, one corner and
+# mode a session. write_timing_model sets the constraints' derates aside, so its checks at the
+# inputs take the data and the clock inside the block at nominal delay, which left each input's
+# setup and hold some 40 ps short at SS against the netlist. Here each check is found again as the
 # model finds it (the input's data delay against the register's clock delay, plus the register's
 # own setup or hold), but with the derates of the constraints: late data and early clock for
 # setup, early data and late clock for hold. The top takes the result without a check derate.
-# Writes build/flow/handoff_check/margins_CORNER.tsv: port, clock, check, input edge, the
-# model's value and the value with the derates (ps).
+# Writes build/flow/handoff_check/margins_CORNER.tsv (margins_shift_CORNER.tsv in shift mode):
+# port, clock, check, input edge, the model's value and the value with the derates (ps).
 # The model's delay arcs, from a clock to an output, are likewise taken without the derates, one
 # value for the latest and the earliest path alike, so each is found again at every load of its
 # table with the derates: the latest path (late clock and data) for the model, and the earliest
 # (early clock and data) for its early copy, which a top reads for hold. Each counts from the
 # clock's edge at the block's clock pin, with no driver on that pin. Writes build/flow/handoff_check/arcs_CORNER.tsv: port,
 # clock, output edge, load (fF), the model's value, the latest and the earliest arrival (ps).
+# The functional model comes from the views stage, and the shift-mode model is written here. Its
+# files are named with shift_CORNER in place of CORNER.
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] liberty_checks.tcl]
 read_timing_views
 read_db $build/6_final.odb
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 set work $::env(HANDOFF_CHECK_DIR)
 file mkdir $work
 read_spef $build/views/hje_$corner.spef
@@ -30,7 +33,7 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   proc $command {args} {}
 }
 set ::clock_tree_built 1
-source constraints/func.sdc
+source constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 1
 foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
@@ -38,8 +41,20 @@ foreach command {set_input_delay set_output_delay set_driving_cell set_load} {
   rename held_$command $command
 }
 
+# Shift-mode model. Written here under the constraints as read above, it differs from the way
+# the views stage writes the functional model only in its delay arcs, which there count the
+# constraints' 10 fF load on top of each load of the table. Those arcs are replaced anyway.
+set name [model_name $mode $corner]
+set suffix [string range $name 4 end]
+if {$mode eq "func"} {
+  set model $build/views/$name.lib
+} else {
+  set model $work/$name.lib
+  write_timing_model -library_name $name -cell_name hje $model
+}
+
 # The model's input checks, by port, clock and kind
-set stream [open $build/views/hje_$corner.lib]
+set stream [open $model]
 set liberty [read $stream]
 close $stream
 set checks {}
@@ -48,7 +63,7 @@ dict for {index check} [input_check_lines [split $liberty "\n"]] {
   dict set checks $port $clock $kind $edge $value
 }
 if {![dict size $checks]} {
-  error "no input checks found in hje_$corner.lib"
+  error "no input checks found in $name.lib"
 }
 
 set found 0
@@ -94,16 +109,16 @@ foreach clock [lsort -unique [concat {*}[lmap {port clocks} $checks { dict keys 
 # A table of what was found again, which fails when nothing was
 proc write_found {path header rows count what} {
   if {!$count} {
-    error "hje_$::corner.lib: no $what was found again with the derates"
+    error "$::name.lib: no $what was found again with the derates"
   }
   set stream [open $path w]
   puts $stream [join $header \t]
   puts $stream [join $rows "\n"]
   close $stream
 }
-write_found $work/margins_$corner.tsv {port clock check input_edge model_ps with_derates_ps} $rows $found \
+write_found $work/margins_$suffix.tsv {port clock check input_edge model_ps with_derates_ps} $rows $found \
   "input check"
-puts "hje_$corner.lib: $found input checks found again with the derates ($work/margins_$corner.tsv)"
+puts "$name.lib: $found input checks found again with the derates ($work/margins_$suffix.tsv)"
 
 # Delay arcs: the output's arrival from the clock's edge at the port, at each load of the table,
 # on the latest and on the earliest path
@@ -113,17 +128,34 @@ dict for {index arc} [output_arc_lines [split $liberty "\n"]] {
   dict set arcs $port $clock $edge [list $loads $values]
 }
 if {![dict size $arcs]} {
-  error "no delay arcs found in hje_$corner.lib"
+  error "no delay arcs found in $name.lib"
 }
 set outputs [dict keys $arcs]
 foreach clock [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $clocks }]]] {
   set ports [lmap {port clocks} $arcs { if {![dict exists $clocks $clock]} continue; set port }]
+  if {![llength [get_clocks -quiet $clock]]} {
+    continue
+  }
   set_output_delay -clock $clock -add_delay 0 [get_ports $ports]
   puts "$clock: [llength $ports] outputs with delay arcs"
 }
+
+# Arcs through from an input (scan_en to each scan_out in shift mode) start at the input with no
+# delay, on a virtual clock of their own so that no clock arc's earliest path runs through them.
+foreach input [lsort -unique [concat {*}[lmap {port clocks} $arcs { dict keys $clocks }]]] {
+  if {[llength [get_clocks -quiet $input]]} continue
+  if {![llength [get_clocks -quiet through_arcs]]} {
+    create_clock -name through_arcs -period 10000
+  }
+  set ports [lmap {port clocks} $arcs { if {![dict exists $clocks $input]} continue; set port }]
+  set_input_delay -clock through_arcs 0 [get_ports $input]
+  set_output_delay -clock through_arcs -add_delay 0 [get_ports $ports]
+  puts "$input: [llength $ports] outputs with delay arcs through from the input"
+}
 proc arrival {clock edge port side} {
   set found ""
-  foreach end [find_timing_paths -from [get_clocks $clock] -${edge}_to [get_ports $port] -path_delay $side \
+  set from [expr {[llength [get_clocks -quiet $clock]] ? [get_clocks $clock] : [get_ports $clock]}]
+  foreach end [find_timing_paths -from $from -${edge}_to [get_ports $port] -path_delay $side \
     -group_path_count 1 -endpoint_path_count 1] {
     set time [sta::time_sta_ui [$end data_arrival_time]]
     if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
@@ -160,6 +192,6 @@ foreach load $all_loads {
     }
   }
 }
-write_found $work/arcs_$corner.tsv {port clock output_edge load_ff model_ps latest_ps earliest_ps} $rows \
+write_found $work/arcs_$suffix.tsv {port clock output_edge load_ff model_ps latest_ps earliest_ps} $rows \
   $measured "delay arc"
-puts "hje_$corner.lib: $measured delay arc values found again with the derates, $missing without a path ($work/arcs_$corner.tsv)"
+puts "$name.lib: $measured delay arc values found again with the derates, $missing without a path ($work/arcs_$suffix.tsv)"

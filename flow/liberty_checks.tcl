@@ -27,9 +27,10 @@ proc input_check_lines {lines} {
   return $found
 }
 
-# The delay arcs from a clock to an output of such a model: for each line that holds the values
-# of one, its index in the list of the file's lines, and the port, related clock, the output's
-# edge (rise or fall), the table's loads (fF) and its values (ps)
+# The delay arcs to an output of such a model, from a clock or through from an input: for each
+# line that holds the values of one, its index in the list of the file's lines, and the port,
+# related clock or input, the output's edge (rise or fall), the table's loads (fF) and its values
+# (ps)
 proc output_arc_lines {lines} {
   set found {}
   set port ""
@@ -48,7 +49,7 @@ proc output_arc_lines {lines} {
       set arc 0
       set edge ""
     } elseif {[regexp {^\s*timing_type : (\w+);$} $line -> type]} {
-      set arc [expr {$type eq "rising_edge"}]
+      set arc [expr {$type in {rising_edge combinational}}]
     } elseif {$arc && [regexp {^\s*cell_(rise|fall)\((\w+)\) \{$} $line -> edge template]} {
       set loads {}
       if {$template eq "scalar"} {
@@ -66,4 +67,33 @@ proc output_arc_lines {lines} {
     }
   }
   return $found
+}
+
+# The first and last line of the timing group that holds a given line
+proc timing_group {lines index} {
+  set first $index
+  while {$first >= 0 && ![regexp {^\s*timing\(\) \{$} [lindex $lines $first]]} {
+    incr first -1
+  }
+  if {$first < 0} {
+    error "line [expr {$index + 1}] lies in no timing group"
+  }
+  set depth 0
+  for {set last $first} {$last < [llength $lines]} {incr last} {
+    set line [lindex $lines $last]
+    incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    if {$depth == 0} {
+      return [list $first $last]
+    }
+  }
+  error "the timing group at line [expr {$first + 1}] does not end"
+}
+
+# A mode's model at a corner: hje_SS in functional mode, hje_shift_SS in shift mode. The
+# hand-off's files for it carry the same suffix (SS, shift_SS).
+proc model_name {mode corner} {
+  if {$mode eq "func"} {
+    return hje_$corner
+  }
+  return hje_${mode}_$corner
 }
