@@ -108,7 +108,7 @@ max = 13
 figure = "bench_first_hit_latency_bank7"
 max = 13
 
-# Outline: at most the die frozen at the first RTL freeze, until the second freeze fixes it
+# Outline frozen at the second RTL freeze: core 305.424 x 203.580 um (48%, 1.5 to 1), die 307.584 x 205.740 um
 [[goal]]
 figure = "die_area_um2"
-max = 67740
+max = 63283
