@@ -315,3 +315,14 @@ corner of the 60 ps limit, "spread") went straight into the specification.
      - high
      - That step is gone from the ECO, and its slew repair leaves tree cells alone.
      - flavour count of the own check ``clock_tree`` on layout-7
+   * - 35
+     - The shift constraints held ``scan_en`` or the scan flops' SE pins at 1, so no mode timed
+       ``scan_en`` to the 16,930 flop SE pins, and its hold to the clock gates' SE pins was cut;
+       the flow's shift hold pass gives ``scan_en`` no budget either.
+     - high
+     - The shift constraints give ``scan_en`` the scan ports' budget with its hold check and hold
+       no SE pin; the own check ``scan_enable`` fails where an SE pin is untimed or short; on the
+       release 1.0 maintenance line the ECO times ``scan_en``'s hold. Main's tree stage and ECO
+       still give ``scan_en`` no budget.
+     - own check ``scan_enable`` on layout-6's rebuilt tree stage (*Shift-mode constraints and
+       models*); sign-off in mode ``shift`` on layout-6 at the maintenance line, not run yet
