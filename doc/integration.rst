@@ -9,9 +9,13 @@ behaviour at the ports is given in the *HJE interface*, and the structure behind
 
 Figures marked *layout-6* come from layout run layout-6 after its ECO by clock skew, at commit
 ``eba27bd``. That ECO swapped 16 clock buffers and 23 data cells to other threshold flavours and
-changed no wire. The views were built with ``make handoff`` at commit ``746dd72`` from its final
-database (the manifest names that commit). The views stage and every stage before it have the
-same keys at both commits. Figures marked
+changed no wire; release 1.0 (commit ``8584cb6``) is that database. Release 1.0.1 (commit
+``50cd350``, *Release run release-1.0.1*) is the same routed layout under the present shift
+constraints, after an ECO that also times ``scan_en``'s hold: it swapped 15 clock buffers and 24
+data cells and changed no wire. The hand-off views and their read-back come from release 1.0.1's
+``make handoff`` (the manifest names commit ``2e2f4d7``, whose scripts and constraints
+``50cd350`` keeps), and figures marked *release 1.0.1* come from that run and its sign-off.
+Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
 
@@ -37,8 +41,18 @@ with one corner loaded, so that no corner takes another's delays.
        only, and ``SYMMETRY X Y``.
    * - ``hje_SS.lib``, ``hje_TT.lib``, ``hje_FF.lib``
      - ``write_timing_model`` at each corner on the routed database with its extracted
-       parasitics and the functional constraints, with the supplies turned into power pins and
-       the input checks found again with the block's OCV (see Timing)
+       parasitics and the functional constraints, with the supplies turned into power pins, the
+       input checks found again with the block's OCV and each delay arc replaced by the latest
+       path with the OCV (see Timing)
+   * - ``hje_SS_min.lib``, ``hje_TT_min.lib``, ``hje_FF_min.lib``
+     - early copy of each model, for the minimum library: the same, with each delay arc
+       replaced by the earliest path with the OCV
+   * - ``hje_shift_SS.lib``, ``hje_shift_TT.lib``, ``hje_shift_FF.lib``
+     - shift-mode model of each corner (library ``hje_shift_CORNER``, cell ``hje``), made as the
+       functional one under the shift constraints, with arcs at the scan ports and ``scan_en``
+       only (see Timing, Shift mode)
+   * - ``hje_shift_SS_min.lib``, ``hje_shift_TT_min.lib``, ``hje_shift_FF_min.lib``
+     - early copy of each shift-mode model
    * - ``hje.v``
      - final netlist, without taps, fill and supply connections
    * - ``hje_SS.spef``, ``hje_TT.spef``, ``hje_FF.spef``
@@ -53,8 +67,10 @@ with one corner loaded, so that no corner takes another's delays.
      - origin phase of a copy in each orientation (see Placing two copies)
    * - ``clock_arrival_func.txt``, ``clock_arrival_shift.txt``
      - mean clock arrival at the registers at SS in each mode, which the port budgets count from
-   * - ``readback_SS.txt``
-     - the read-back timing comparison (see Timing)
+   * - ``readback_SS.txt``, ``readback_TT.txt``, ``readback_FF.txt``
+     - the read-back timing comparison at each corner (see Timing)
+   * - ``readback_shift_SS.txt``, ``readback_shift_TT.txt``, ``readback_shift_FF.txt``
+     - the same for the shift-mode models, by scan port
    * - ``manifest.txt``
      - commit of the build and a checksum of every file
 
@@ -180,10 +196,9 @@ Clocks and resets
 
 The functional figures come from the views' clock report of each corner. Sign-off gives the same
 means in both modes at every corner (489.3, 367.4 and 299.3 ps for ``clk_core``, 107.7, 82.1 and
-68.1 ps for ``clk_reg``). The hand-off's clock arrival file for shift mode reads 482.1 ps for
-``clk_core`` at SS instead. That difference was not traced. OpenSTA passes no clock edge through
-a gate whose test enable is held at 1, which would leave the gated registers out of the
-hand-off's mean in shift mode, and ``hje_shift.sdc`` resolves its port budgets from that session. The port registers of ``clk_core`` lie within 30.2 ps
+68.1 ps for ``clk_reg``), and so do the hand-off's clock arrival files of both modes at SS
+(release 1.0.1), from which ``hje_func.sdc`` and ``hje_shift.sdc`` resolve their port budgets.
+The port registers of ``clk_core`` lie within 30.2 ps
 of their clock's mean at SS (``pairs_taken[3]``), 23.4 ps at TT and 24.0 ps at FF, and those of
 ``clk_reg`` within 2.8 ps at every corner. The 30.2 ps at SS is over the 30 ps that the *HJE
 specification* (Clocks and clock gating) asks for and is listed under Open items in the README.
@@ -245,102 +260,175 @@ Port budgets count from the mean clock arrival at the block's registers, at ever
      - ``clk_core``
      - 2.0 / 0 ns
      - 2.0 / 0 ns
+   * - ``scan_en``, shift mode
+     - ``clk_core``
+     - 2.0 / 0 ns
+     -
 
 Every stream input lands in a register at the edge and every stream output leaves from one,
 except ``out_ready``, which drives the load enable of the output register (about 525 enables)
 in its own cycle.
 
-``write_timing_model`` sets the constraints' derates aside while it builds a model, so it takes
-every path at nominal delay. Its delay arcs (clock to output, and the clock tree paths) keep those
-nominal values, each from the block's longest path; the models hold no separate early arc. Its
-setup and hold at each input would take the input's data and the capture register's clock at
-nominal delay as well, and read the inputs up to 48.6 ps better than the netlist at SS.
-``make handoff`` therefore finds each of these checks again with the block's 5% OCV, one corner a
-session (``flow/handoff_margins.tcl``): late data and early clock for setup, early data and late
-clock for hold, against the register's own setup or hold, as the model takes them otherwise. It
-writes those values into the hand-off models, 1,136 input checks at each corner, which at SS lie
-7 to 40 ps above the nominal ones. The four checks of the reset inputs, which the constraints
-bound by exceptions, keep the model's values (see below). Each model says so in a comment at its
-head.
+``write_timing_model`` sets the constraints' derates aside while it builds a model. Its setup
+and hold at each input would take the input's data and the capture register's clock at nominal
+delay, which read the inputs up to 48.6 ps better than the netlist at SS, and its delay arcs hold
+one table for each clock-to-output arc, which stands for the latest and the earliest path alike.
+``make handoff`` therefore finds each input check and each delay arc again with the block's 5% OCV,
+one corner a session (``flow/handoff_margins.tcl``):
 
-A chip session should therefore give the models' input checks no check derate. For the delay
-arcs, the read-back below gave its instance of the slow model a late derate of 1.0 and an early
-one of 0.905 (0.95 / 1.05), with which the stream outputs agreed with the netlist within 5 ps at
-SS. That
-pair is fitted to this block, not derived: the late derate of 1.0 stands in for the netlist's
-credit on the clock path that an output shares with the port budgets' reference register, and
-the early one for the shortest path to each output, which the single arc does not hold. With the
-chip's own 5% OCV on the instance in place of that pair, the read-back's outputs came out 25.4
-to 33.4 ps pessimistic in setup and 24.6 to 31.9 ps optimistic in hold (a trial on layout-6's
-views with the hand-off models of commit ``746dd72`` and the read-back's instance derates taken
-out, not repeated by ``make handoff``).
+- Input checks: late data and early clock for setup, early data and late clock for hold, against
+  the register's own setup or hold, as the model takes them otherwise. There are 1,136 at each
+  corner; at SS they lie 7.4 to 40.2 ps above the model's own values (5.5 to 29.1 ps at TT, 4.5
+  to 23.4 ps at FF). The four checks of the reset inputs, which the constraints bound by
+  exceptions, keep the model's values (see below).
+- Delay arcs: each output's arrival from the clock's edge at the block's clock pin, at each of
+  the seven loads of its table (1.44 to 92.16 fF), on the latest path (late clock and data) and
+  on the earliest (early clock and data); 558 arcs with a rise and a fall table each. The model
+  ``hje_CORNER.lib`` takes the latest arrivals, and its early copy ``hje_CORNER_min.lib`` the
+  earliest. At SS the model's own values lay from 21.2 ps below to 17.9 ps above the latest
+  arrivals and 41.5 to 101.3 ps above the earliest (TT: 16.2 below to 11.4 above, and 29.7 to
+  72.2 above; FF: 13.7 below to 7.9 above, and 22.6 to 55.0 above), so neither the model's own
+  tables nor any one pair of instance derates would have served.
 
-``make handoff`` reads the slow model back once, in a top-level timing run at SS in functional
-mode beside the netlist's own timing under the same constraints file. The netlist run reads
-``hje.v`` with ``hje_SS.spef``. The top holds the block, read by its abstract and timed by its
-model with the derates above, and one register on each clock whose clock passes a buffer delayed
-by the block's mean insertion delay, so that the port budgets count from that register. The worst
-slack of each port group on layout-6, from ``readback_SS.txt`` of ``make handoff`` at commit
-``746dd72``:
+A chip session should read each corner's early copy as the minimum library of its model
+(``read_liberty -min`` in OpenSTA), give the models' input checks no check derate, and give the
+instance no cell derate of its own (``set_timing_derate -cell_delay -early 1.0`` and ``-late 1.0``
+on the instance), since the models already carry the block's OCV. Their output transitions and
+clock tree paths (``min_clock_tree_path``, ``max_clock_tree_path``) stay the model's own
+values. Each model says so in a comment at its head.
+
+``make handoff`` reads the models back at each corner in functional mode, one corner a session.
+A top holds the block and one register of its own on each clock, whose clock passes a buffer with
+the block's mean insertion delay after its clock pin, as the chip's registers next to the block
+would be balanced. The top is timed twice under the hand-off's ``hje_func.sdc``, with each port
+budget moved from the block's reference register to the top's register on its clock: with the
+block as its netlist and parasitics (flat, in sta), and with the block as its abstract and its two
+models, without an instance derate (in OpenROAD). The model's worst slack in each port group must
+lie within 10 ps of the flat top's. The block alone under its own constraints is shown beside
+them for reference. Its port budgets count from a register inside the block whose clock, with the
+OCV, arrives at SS 454.4 ps early and 524.2 ps late (489.3 ps midway), while the top's register
+behind its one buffer arrives 461.1 ps early and 511.1 ps late; the timer took no clock
+reconvergence credit in either. Budgets that count from the wider spread cost the block alone
+about 10 ps at the inputs in setup and hold and give it about 10 ps at the outputs, which is the
+whole of the difference on the inputs, whose model values the change of commit ``5701949`` left
+as they were.
+
+The worst slack of each port group on layout-6 at SS (ps), from ``readback_SS.txt`` of the
+release run's ``make handoff`` at commit ``8584cb6`` (*Release run release-1*):
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - setup, netlist (ps)
-     - setup, model (ps)
-     - hold, netlist (ps)
-     - hold, model (ps)
+     - setup, block alone
+     - setup, flat top
+     - setup, model
+     - hold, block alone
+     - hold, flat top
+     - hold, model
    * - west inputs
      - 87.1
+     - 97.4
      - 97.5
      - 27.9
+     - 37.5
      - 41.0
    * - west outputs (``in_ready``)
      - 295.9
-     - 299.5
+     - 286.7
+     - 291.8
      - 185.5
-     - 184.9
+     - 175.2
+     - 171.0
    * - east inputs (``out_ready``)
      - 54.8
+     - 65.3
      - 65.4
      - 47.2
+     - 56.5
      - 60.1
    * - east outputs
      - 173.9
-     - 178.9
+     - 164.6
+     - 169.7
      - 94.2
-     - 93.6
+     - 83.9
+     - 79.7
    * - register port in
      - 1473.3
+     - 1482.0
      - 1478.4
      - 37.3
+     - 33.9
      - 41.7
    * - register port out
      - 1687.2
-     - 1677.1
+     - 1692.2
+     - 1691.4
      - 110.3
-     - 123.6
+     - 104.2
+     - 101.5
 
-The stream outputs agree within 5 ps and the register port's inputs within 5.1 ps. The stream
-inputs are still optimistic in the model, by 10.4 and 10.6 ps in setup and 13.1 and 12.9 ps in
-hold, and the register port's outputs differ by 10.1 ps in setup (the model pessimistic) and
-13.3 ps in hold (optimistic). The read-back therefore still fails its 10 ps tolerance on the west
-and east inputs and the register port's outputs, by up to 3.3 ps; before the input checks took
-the derates the inputs missed by up to 48.6 ps (``make handoff`` at commit ``eba27bd``, with
-``signoff/pending`` emptied in the checkout). The miss
-is listed under Open items in the README. By reasoning, not measured: the stream inputs' residue
-comes from the top's reference register, whose clock passes a buffer of fixed delay (the
-netlist's mean late arrival, without OCV), while the netlist's reference register is launched
-at its late arrival for setup and its early one for hold, and shares part of its clock path with
-the capturing register. Until that is settled the chip should keep 15 ps of setup and hold margin
-on its paths into the block and on the register port's outputs, or time them flat. The read-back
-placed its reference registers at the netlist's mean clock arrival, 489.3 ps for ``clk_core`` and
-107.7 ps for ``clk_reg`` at SS, and the top's reference registers were clocked at 489.4 ps and
-107.8 ps.
+The models agree with the flat top within 7.8 ps at SS (the register port's inputs in hold, the
+model optimistic), within 5.0 ps at TT and within 3.4 ps at FF, so the read-back passes its
+10 ps tolerance at every corner. Part of each difference comes from the clock pin: the top's
+reference registers were clocked 3.3 ps later at SS with the model than with the netlist
+(489.4 ps against 486.1 ps for ``clk_core``), as the model's clock pin loads the top's clock
+port more than the netlist's first buffer does. The check was seen to fail on bad inputs: with
+every delay arc of the early copy at SS shortened by 20 ps, the outputs' hold differed by
+-22.7 to -24.2 ps and the read-back failed; an arc table whose earliest arrival lay after its
+latest stopped the views. Before commit ``5701949`` the read-back compared the model with the
+block alone and gave the instance a fitted pair of derates (1.0 late, 0.905 early); it then
+failed by up to 13.3 ps (``make handoff`` at commit ``746dd72``).
 
 The model's reset arcs count from the clock pin and cannot hold the block's bound on the resets,
 which counts without clock latency, so they were not compared.
+
+Shift mode
+~~~~~~~~~~
+
+The shift-mode models ``hje_shift_CORNER.lib`` and their early copies ``hje_shift_CORNER_min.lib``
+are made as the functional ones: ``write_timing_model`` under the shift constraints, then the
+input checks and every delay arc found again with the block's OCV. The shift constraints run both
+clocks at 10 ns and hold both resets inactive. They cut every path from and to the stream and
+register ports, so those ports have no arcs in these models. The models contain:
+
+- setup and hold at each ``scan_in`` against ``clk_core``
+- an arc to each ``scan_out`` from the clock of the last flop of its chain (``clk_reg`` for
+  chains 5, 6 and 7, ``clk_core`` for the others), and one from ``scan_en`` through the gate that
+  the stitching stage puts on each scan output
+- setup and hold at ``scan_en`` against ``clk_core``, which are those of the SE pins of every scan
+  flop and every clock gate
+
+The arcs from ``scan_en`` to the scan outputs are found again as the others are, from the port
+with no input delay.
+
+A chip's shift-mode session reads the shift-mode models in place of the functional ones, with the
+early copy as the minimum library, under its own shift constraints (both clocks rising together
+at 100 MHz) and the scan budgets in the table above. As in functional mode, the instance takes no
+derate of its own and the input checks no check derate.
+
+No case analysis holds ``scan_en`` or the SE pins in shift mode: ``scan_en`` has the scan ports'
+budget, 2.0 ns against ``clk_core`` with its hold checked, and every SE pin is timed from it. The
+kit's clock gates (``ICGx1_ASAP7_75t_L`` and its sizes) are a second reason: they have one rising
+arc from CLK to GCLK without a condition and a falling one whose condition (``ENA + !ENA * SE``)
+turns true while SE is held at 1, and OpenSTA then drops the unconditional arc, so no register
+behind a gate would see a rising edge. ``hje_shift.sdc`` names pins inside the block only where
+the hold of a D input from the other clock is cut. A chip that times the block flat in shift mode
+must read these commands with the block's instance name in front of each pin, and one that times
+the models must leave them out. The read-back does both.
+
+``make handoff`` reads the shift-mode models back at each corner as it does the functional ones,
+under ``hje_shift.sdc`` with the port budgets moved to the top's registers, and with each scan
+port a group of its own, so that a chain missing from a model shows. ``scan_en`` is compared in
+setup and hold. In the flat top, every pin named inside the block must be found under the
+instance, and the model top leaves those commands out. The read-back fails where the model and the
+flat top differ by more than 10 ps at a port, or where a port has a path in only one of them or
+in neither. On release 1.0.1 the shift-mode models pass at every corner, within 5.3 ps of the
+flat top at SS, 3.0 ps at TT and 1.9 ps at FF. ``scan_en``'s hold reads 28.2, 14.8 and 5.4 ps in
+the flat top and 30.4, 15.9 and 5.8 ps in the model at SS, TT and FF; the block alone, whose
+budget counts from a register of the hand-off's choice, reads -0.1 ps at FF, where sign-off,
+from the mean clock arrival, reads +0.7 ps (see Scan).
 
 Scan
 ----
@@ -359,17 +447,19 @@ timing reports of layout-6 after its ECO). The stitching stage inserts them
 as ``DLLx1_ASAP7_75t_L``, and in layout-6's netlist all three are ``DLLx2_ASAP7_75t_R``. Each
 ``scan_out`` is gated with ``scan_en`` in the stitching stage, so it
 reads 0 while ``scan_en`` is low. The chains are stitched in the final netlist, and no separate
-chain description is handed off. Note that the Liberty models are written in functional mode, in
-which the scan inputs have no arc, so the chip times the scan ports in shift mode against the
-budgets above or flat.
+chain description is handed off. The functional Liberty models have no arcs at the scan inputs,
+so the chip times the scan ports in shift mode with the shift-mode models (see Timing, Shift
+mode).
 
-The scan outputs are gated on layout-6. Its sign-off after the ECO (the run from the main
-checkout at commit ``eba27bd``) passed setup and hold at every corner in shift mode. Its
-shift-mode timing reports give, at SS, TT and FF: hold from the scan inputs 49.5, 29.8 and
-17.3 ps (``scan_in[14]`` at SS, ``scan_in[3]`` at TT and FF); hold at the scan outputs 126.6,
-61.8 and 24.6 ps (``scan_out[6]``); hold into the lockup latches 59.6 ps at SS
-(``scan_lockup_6_0``); the worst hold of the mode, inside the block, 22.3, 12.4 and 1.4 ps as in
-functional mode. On layout-3 shift-mode hold missed at FF at three scan-input paths, by 6.2 ps at
+Release 1.0.1's sign-off passed setup and hold at every corner in shift mode, with all 17,132
+SE pins timed from ``scan_en``. Its shift-mode timing reports give, at SS, TT and FF: the worst
+hold of the mode, from ``scan_en`` to the SE pin of ``u_west_port.entry_data[10]``, 20.1, 8.6
+and 0.7 ps; hold from the scan inputs 51.0, 31.1 and 17.7 ps (``scan_in[14]`` at SS,
+``scan_in[3]`` at TT and FF); hold at the scan outputs 118.0 ps at SS (from ``scan_en`` to
+``scan_out[0]``) and 60.5 and 24.2 ps at TT and FF (``scan_out[6]``); hold into the lockup
+latches 59.6 ps at SS (``scan_lockup_6_0``); setup 4.14 ns at SS at worst, from
+``scan_lockup_7_0`` to ``reg_rdata[14]``. The own check ``scan_enable`` reads the same worst
+``scan_en`` hold, and a setup slack of 4,395 ps at SS. On layout-3 shift-mode hold missed at FF at three scan-input paths, by 6.2 ps at
 worst (``scan_in[0]`` to the first flop of its chain), after the tree's shift-mode hold pass had
 left them 11.9 ps positive. On layout-1 they missed by up to 47.4 ps.
 
@@ -493,7 +583,7 @@ Caveats
   models, is an estimate.
 - The GDS has no layout for the SRAM macros, and DRC and LVS of the block took them as black
   boxes with their LEF pins.
-- The Liberty models hold for the functional mode only.
+- Each Liberty model holds for its own mode only.
 - The models and the abstract have no antenna data and no power.
 
 What was checked
@@ -512,13 +602,15 @@ What was checked
        and linked in the read-back's top
      - use in a chip floorplan or router
    * - Liberty models
-     - read back by ``make handoff`` at SS against the netlist on layout-6 (see Timing), with
-       the input checks found again with the block's OCV: stream outputs and register inputs
-       within 5.1 ps, register outputs within 13.3 ps, stream inputs optimistic by up to 13.1 ps,
-       which fails the 10 ps tolerance on the stream inputs and the register outputs; all three
-       read by sta; each input check with the OCV at or above the model's own value, which
-       ``make handoff`` fails otherwise
-     - TT and FF against the netlist; the fast model for hold
+     - read back by ``make handoff`` at SS, TT and FF on release 1.0.1, each corner's model and early
+       copy in a top against the block's netlist in the same top (see Timing): within 7.8 ps at
+       SS, 5.0 ps at TT and 3.4 ps at FF, passing the 10 ps tolerance; the shift-mode models
+       likewise at every scan port and ``scan_en``, within 5.3, 3.0 and 1.9 ps; all twelve read by
+       sta; each input check with the OCV at or above the model's own value, and each arc's
+       earliest arrival before its latest, which ``make handoff`` fails otherwise
+     - loads and input slews other than the read-back's (10 fF, the ``BUFx4_ASAP7_75t_R``
+       driver); another timer than OpenSTA; the shift-mode models in a chip whose own shift
+       constraints differ from the block's
    * - SDC
      - written by the timer from the committed constraints on the final layout
      - read in a chip session
@@ -530,7 +622,7 @@ What was checked
        table above is read from it
      - a mirrored copy in a chip
    * - clocks, resets, port budgets, scan
-     - the views' clock report and the read-back on layout-6 after its ECO, the scan shift and
+     - the views' clock report and the read-back of layout-6 after its ECO, the scan shift and
        four-state reset simulations of its final netlist, and the testbench's reset runs;
        sign-off's timing on it, setup and hold at every corner in both modes, passing, with the
        shift-mode figures and the lockup latches read from its reports (see Scan)

@@ -480,7 +480,9 @@ lockup latch, and no chain ends on a synchronizer's first stage. Each ``scan_out
 its chain's last flop and ``scan_en``, added by the stitching, so it reads 0 outside shift. Scan
 shift runs both clocks at 100 MHz, and the flow repairs the hold of the scan ports, the lockup
 latches and the paths between the clocks under the shift clocks with ``scan_en`` free, since the
-functional constraints leave them out.
+functional constraints leave them out. In shift mode ``scan_en`` has the scan ports' budget, 2.0 ns
+against ``clk_core`` with its hold checked, and the SE pin of every scan flop and clock gate is
+timed from it.
 
 Request FIFO depth and probe slots
 -----------------------------------
