@@ -322,7 +322,10 @@ corner of the 60 ps limit, "spread") went straight into the specification.
      - high
      - The shift constraints give ``scan_en`` the scan ports' budget with its hold check and hold
        no SE pin; the own check ``scan_enable`` fails where an SE pin is untimed or short; on the
-       release 1.0 maintenance line the ECO times ``scan_en``'s hold. Main's tree stage and ECO
-       still give ``scan_en`` no budget.
+       release 1.0 maintenance line the ECO times ``scan_en``'s hold. With ``scan_en`` free,
+       sign-off's crossings check reads the stream and register inputs, which shift mode cuts, as
+       crossings into scan flops' D inputs; they are listed in a shift-mode entry of scheme
+       ``other``. Main's tree stage and ECO still give ``scan_en`` no budget.
      - own check ``scan_enable`` on layout-6's rebuilt tree stage (*Shift-mode constraints and
-       models*); sign-off in mode ``shift`` on layout-6 at the maintenance line, not run yet
+       models*); release 1.0.1's sign-off, SIGNOFF PASS with every SE pin timed and hold +0.7 ps
+       at FF, and its own check (*Release run release-1.0.1*)

@@ -9,11 +9,13 @@ behaviour at the ports is given in the *HJE interface*, and the structure behind
 
 Figures marked *layout-6* come from layout run layout-6 after its ECO by clock skew, at commit
 ``eba27bd``. That ECO swapped 16 clock buffers and 23 data cells to other threshold flavours and
-changed no wire. The hand-off views and their read-back come from the release run's ``make
-signoff`` at commit ``8584cb6`` (*Release run release-1*), whose final database is byte for byte
-layout-6's (the manifest names that commit). The views stage and every stage before it have the
-same keys at both commits. No shift-mode model or read-back stands for the present shift
-constraints yet (see Timing, Shift mode). Figures marked
+changed no wire; release 1.0 (commit ``8584cb6``) is that database. Release 1.0.1 (commit
+``50cd350``, *Release run release-1.0.1*) is the same routed layout under the present shift
+constraints, after an ECO that also times ``scan_en``'s hold: it swapped 15 clock buffers and 24
+data cells and changed no wire. The hand-off views and their read-back come from release 1.0.1's
+``make handoff`` (the manifest names commit ``2e2f4d7``, whose scripts and constraints
+``50cd350`` keeps), and figures marked *release 1.0.1* come from that run and its sign-off.
+Figures marked
 *layout-3* or *layout-1* come from those earlier layouts and stand only where layout-6 has no
 figure of its own.
 
@@ -194,11 +196,9 @@ Clocks and resets
 
 The functional figures come from the views' clock report of each corner. Sign-off gives the same
 means in both modes at every corner (489.3, 367.4 and 299.3 ps for ``clk_core``, 107.7, 82.1 and
-68.1 ps for ``clk_reg``), and so do the hand-off's clock arrival files at SS, from which
-``hje_func.sdc`` and ``hje_shift.sdc`` resolve their port budgets. The shift-mode file read
-482.1 ps for ``clk_core`` while the shift constraints held ``scan_en`` at 1 at the port, since
-OpenSTA then passed no rising clock edge through the clock gates and the registers behind them
-dropped out of the mean (see Timing, Shift mode). The port registers of ``clk_core`` lie within 30.2 ps
+68.1 ps for ``clk_reg``), and so do the hand-off's clock arrival files of both modes at SS
+(release 1.0.1), from which ``hje_func.sdc`` and ``hje_shift.sdc`` resolve their port budgets.
+The port registers of ``clk_core`` lie within 30.2 ps
 of their clock's mean at SS (``pairs_taken[3]``), 23.4 ps at TT and 24.0 ps at FF, and those of
 ``clk_reg`` within 2.8 ps at every corner. The 30.2 ps at SS is over the 30 ps that the *HJE
 specification* (Clocks and clock gating) asks for and is listed under Open items in the README.
@@ -424,8 +424,11 @@ port a group of its own, so that a chain missing from a model shows. ``scan_en``
 setup and hold. In the flat top, every pin named inside the block must be found under the
 instance, and the model top leaves those commands out. The read-back fails where the model and the
 flat top differ by more than 10 ps at a port, or where a port has a path in only one of them or
-in neither. No read-back has been run under the present shift constraints; the one under the
-earlier constraints is in *Shift-mode constraints and models*.
+in neither. On release 1.0.1 the shift-mode models pass at every corner, within 5.3 ps of the
+flat top at SS, 3.0 ps at TT and 1.9 ps at FF. ``scan_en``'s hold reads 28.2, 14.8 and 5.4 ps in
+the flat top and 30.4, 15.9 and 5.8 ps in the model at SS, TT and FF; the block alone, whose
+budget counts from a register of the hand-off's choice, reads -0.1 ps at FF, where sign-off,
+from the mean clock arrival, reads +0.7 ps (see Scan).
 
 Scan
 ----
@@ -448,13 +451,15 @@ chain description is handed off. The functional Liberty models have no arcs at t
 so the chip times the scan ports in shift mode with the shift-mode models (see Timing, Shift
 mode).
 
-The scan outputs are gated on layout-6. Its sign-off after the ECO (the run from the main
-checkout at commit ``eba27bd``) passed setup and hold at every corner in shift mode. Its
-shift-mode timing reports give, at SS, TT and FF: hold from the scan inputs 49.5, 29.8 and
-17.3 ps (``scan_in[14]`` at SS, ``scan_in[3]`` at TT and FF); hold at the scan outputs 126.6,
-61.8 and 24.6 ps (``scan_out[6]``); hold into the lockup latches 59.6 ps at SS
-(``scan_lockup_6_0``); the worst hold of the mode, inside the block, 22.3, 12.4 and 1.4 ps as in
-functional mode. On layout-3 shift-mode hold missed at FF at three scan-input paths, by 6.2 ps at
+Release 1.0.1's sign-off passed setup and hold at every corner in shift mode, with all 17,132
+SE pins timed from ``scan_en``. Its shift-mode timing reports give, at SS, TT and FF: the worst
+hold of the mode, from ``scan_en`` to the SE pin of ``u_west_port.entry_data[10]``, 20.1, 8.6
+and 0.7 ps; hold from the scan inputs 51.0, 31.1 and 17.7 ps (``scan_in[14]`` at SS,
+``scan_in[3]`` at TT and FF); hold at the scan outputs 118.0 ps at SS (from ``scan_en`` to
+``scan_out[0]``) and 60.5 and 24.2 ps at TT and FF (``scan_out[6]``); hold into the lockup
+latches 59.6 ps at SS (``scan_lockup_6_0``); setup 4.14 ns at SS at worst, from
+``scan_lockup_7_0`` to ``reg_rdata[14]``. The own check ``scan_enable`` reads the same worst
+``scan_en`` hold, and a setup slack of 4,395 ps at SS. On layout-3 shift-mode hold missed at FF at three scan-input paths, by 6.2 ps at
 worst (``scan_in[0]`` to the first flop of its chain), after the tree's shift-mode hold pass had
 left them 11.9 ps positive. On layout-1 they missed by up to 47.4 ps.
 
@@ -597,7 +602,7 @@ What was checked
        and linked in the read-back's top
      - use in a chip floorplan or router
    * - Liberty models
-     - read back by ``make handoff`` at SS, TT and FF on layout-6, each corner's model and early
+     - read back by ``make handoff`` at SS, TT and FF on release 1.0.1, each corner's model and early
        copy in a top against the block's netlist in the same top (see Timing): within 7.8 ps at
        SS, 5.0 ps at TT and 3.4 ps at FF, passing the 10 ps tolerance; the shift-mode models
        likewise at every scan port and ``scan_en``, within 5.3, 3.0 and 1.9 ps; all twelve read by

@@ -452,12 +452,25 @@ this table.
      -
      - 80,924
      -
+   * - ``release-1.0.1``
+     - ``3aa0280``
+     - release 1.0's stages rebuilt at ``2e2f4d7`` (detailed route 1 h 36 min, the same passes),
+       ECO that also times ``scan_en``'s hold (15 clock buffers, 24 data cells), sign-off at
+       ``50cd350``: SIGNOFF PASS (28 passed, lock compared), own checks, floorplan rules and
+       hand-off read-back of both modes passing
+     - +26.0
+     - 0
+     - +0.7 at FF (shift)
+     -
+     - passes
+     - 82,193
+     - 13,980 cell area in a 63,282 die (sign-off)
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
 (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the probes), *Layout
-run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7* and *Shift-mode
-constraints and models*. The picture
+run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7*, *Shift-mode
+constraints and models* and *Release run release-1.0.1*. The picture
 ``place.png`` is of layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1
 (the ECO without metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
 ``layout_2_congestion.png`` is layout-2's; ``layout_3_routed.png`` is layout-3's routed layout after
@@ -467,7 +480,7 @@ its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, draw
 placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's final layout
 drawn by ``flow/layout_image.tcl`` (macros, cells and the M7 routes, without the supply), as the
 finish and ECO stages draw theirs. *Tree trial tree-1* records the causes of layout-6's clock spread
-and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of the
-sign-off run of layout-6, written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
+and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of
+release 1.0.1's sign-off, written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
 SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.

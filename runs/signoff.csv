@@ -15,12 +15,12 @@ hje,cell_area_um2,13979.6
 hje,core_area_um2,62178.2
 hje,die_area_um2,63282.3
 hje,excepted_endpoints,2163
-hje,exceptions,16
-hje,hold_slack_ns,0.001424
+hje,exceptions,15
+hje,hold_slack_ns,0.00069
 hje,max_delays_ns,4.941
 hje,period_ns,0.941
-hje,power_mw,143.394
+hje,power_mw,143.421
 hje,setup_slack_ns,0.026026
 hje,synth_cells,77532
-hje,timed_endpoints,71262
+hje,timed_endpoints,88394
 hje,wire_length_um,858012
