@@ -62,7 +62,9 @@ SE pins: the hold TNS at FF read -46.9 ps, against -26.5 ps in the finish stage'
     after (ECO's own extraction)
                          setup slow 26.0 ps  tns 0.0 ps  hold fast  0.8 ps  tns 0.0 ps  cells 82193
 
-Release 1.0's ECO swapped 16 clock buffers and 23 data cells; this one swapped 15 and 24. The SLVT
+Release 1.0's ECO swapped 16 clock buffers and 23 data cells; this one swapped 15 and 24. A
+swap keeps the cell's size, place and pins, so the picture ``layout_6_routed.png`` stands for this
+layout too. The SLVT
 share is 1,335 of 82,193 cells (1.6%). The views read:
 
 .. code-block:: text
