@@ -43,6 +43,10 @@ set_false_path -to [get_ports scan_out*]
 # so a scan input needs more than the margin here.
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
+# scan_en's hold is timed here as in shift mode, from its budget's minimum against the core clock,
+# so that the hold swaps see its paths to the SE pins of the scan flops and clock gates. Its setup
+# belongs to the shift clock and has no maximum here.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 1
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -11,7 +11,13 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty -corner fast $lib
 }
 
-read_db $build/6_1_cts.odb
+# Two steps, each in a session of its own, as in the tree stage. The balance step routes the
+# design, balances the clock tree on the global routes and writes its database. The repair step
+# reads that database, routes the whole design again and repairs on its parasitics: with the
+# tree's edits made under global-route parasitics in the same session, the resizer stopped with
+# EST-0104 (inconsistent parasitics state).
+set step $::env(GRT_STEP)
+read_db $build/[expr {$step eq "balance" ? "6_1_cts" : "6_2_balance"}].odb
 set ::clock_tree_built 1
 source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -21,6 +27,10 @@ set_false_path -to [get_ports scan_out*]
 # scan-in path lost 18 ps between it and sign-off.
 unset_path_exceptions -from [get_ports scan_in*]
 set_false_path -setup -from [get_ports scan_in*]
+# scan_en's hold as in shift mode, from its budget's minimum against the core clock, so that the
+# repair sees its paths to the SE pins of the scan flops and clock gates. Its setup belongs to the
+# shift clock and has no maximum here.
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_propagated_clock [all_clocks]
 sta::set_gated_clk_checks_enabled 1
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -35,11 +45,6 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENT) {
 }
 
 set reports $build/reports
-pin_access
-global_route -congestion_report_file $reports/congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-set timing [open $reports/route_global_timing.txt w]
 proc record_slack {channel label} {
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -52,34 +57,41 @@ proc record_slack {channel label} {
     [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min] $cells]
   flush $channel
 }
-record_slack $timing "global route"
-
-# The tree balanced again on the global routes, whose clock wires lie nearer the detailed ones
-# than the tree stage's estimates: on layout-6 the core clock's sinks spread over 58 ps at the
-# tree and over 100 ps routed. New cells and their nets are routed incrementally.
+pin_access
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
-set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
-set_dont_use *
-unset_dont_use [concat $::env(CTS_UPSIZE) $::env(CTS_PAD_BUFFER)]
-global_route -start_incremental
-lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
-# A narrower window here, since the detailed route moves each sink by a few picoseconds more
-set ::env(CTS_SKEW_WINDOW_PS) $::env(GRT_SKEW_WINDOW_PS)
-set padded [pad_clock_tree grtpad $update]
-lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
-global_route -end_incremental
 
-# The repair's resizer stopped with EST-0104 (inconsistent parasitics state) on the routes that
-# the incremental sessions left, so the design is routed again from scratch
-global_route -congestion_report_file $reports/congestion.rpt
-estimate_parasitics -global_routing
-unset_dont_use *
-set_dont_use $::env(PLACE_DONT_USE)
-unset_dont_use $::env(CTS_HOLD_CELLS)
+if {$step eq "balance"} {
+  set timing [open $reports/route_global_timing.txt w]
+  record_slack $timing "global route"
+
+  # The tree balanced again on the global routes, whose clock wires lie nearer the detailed ones
+  # than the tree stage's estimates: on layout-6 the core clock's sinks spread over 58 ps at the
+  # tree and over 100 ps routed. New cells and their nets are routed incrementally.
+  set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+  set_dont_use *
+  unset_dont_use [concat $::env(CTS_UPSIZE) $::env(CTS_PAD_BUFFER)]
+  global_route -start_incremental
+  lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+  # A narrower window here, since the detailed route moves each sink by a few picoseconds more
+  set ::env(CTS_SKEW_WINDOW_PS) $::env(GRT_SKEW_WINDOW_PS)
+  set padded [pad_clock_tree grtpad $update]
+  lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized_after cloned_after
+  global_route -end_incremental
+  puts $timing [format "clock tree: %d drivers sized up and %d cloned, %d padding buffers, then %d and %d" \
+    $upsized $cloned $padded $upsized_after $cloned_after]
+  close $timing
+  write_db $build/6_2_balance.odb
+  exit
+}
+
+# The repair step, on a whole global route of the balanced tree
+set timing [open $reports/route_global_timing.txt a]
 set times [dict values [sink_arrivals clk_core]]
-puts $timing [format "clock tree: %d drivers sized up and %d cloned, %d padding buffers, then %d and %d; clk_core sinks from %.1f to %.1f ps at the slow corner" \
-  $upsized $cloned $padded $upsized_after $cloned_after [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+puts $timing [format "clk_core sinks from %.1f to %.1f ps at the slow corner on a whole global route" \
+  [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 record_slack $timing "after tree balance"
 
 # Repair on the routed estimates. Moved and new cells are routed again incrementally.
