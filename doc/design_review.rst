@@ -325,7 +325,9 @@ corner of the 60 ps limit, "spread") went straight into the specification.
        release 1.0 maintenance line the ECO times ``scan_en``'s hold. With ``scan_en`` free,
        sign-off's crossings check reads the stream and register inputs, which shift mode cuts, as
        crossings into scan flops' D inputs; they are listed in a shift-mode entry of scheme
-       ``other``. Main's tree stage and ECO still give ``scan_en`` no budget.
+       ``other``. Main's global route and ECO time ``scan_en``'s hold from its budget's minimum;
+       main's tree stage gives it no budget in its shift hold pass.
      - own check ``scan_enable`` on layout-6's rebuilt tree stage (*Shift-mode constraints and
        models*); release 1.0.1's sign-off, SIGNOFF PASS with every SE pin timed and hold +0.7 ps
-       at FF, and its own check (*Release run release-1.0.1*)
+       at FF, and its own check (*Release run release-1.0.1*); on main, layout-7's sign-off at
+       ``460a379`` and its own check ``scan_enable`` (hold 27.0 ps at FF, *Layout run layout-7*)

@@ -465,6 +465,19 @@ this table.
      - passes
      - 82,193
      - 13,980 cell area in a 63,282 die (sign-off)
+   * - ``layout-7``
+     - ``3aa0280``
+     - ``make signoff`` from an empty build folder at ``460a379`` (global route in two sessions,
+       detailed route 1 h 37 min, ECO without edits): SIGNOFF PASS (28 passed, lock compared),
+       hand-off read-back and floorplan rules passing; own check ``clock_tree`` fails on the tree
+       aims (spread 67.0 ps at SS, port registers 30.2 ps, tree slew 68.7 ps)
+     - +9.5
+     - 0
+     - +2.5 at FF
+     - 0
+     - passes
+     - 85,190
+     - 14,298 cell area in a 63,282 die (sign-off)
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
@@ -479,8 +492,9 @@ its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, draw
 ``layout_5_congestion.png`` are layout-5's placement (drawn by ``flow/place_image.py`` in the
 placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's final layout
 drawn by ``flow/layout_image.tcl`` (macros, cells and the M7 routes, without the supply), as the
-finish and ECO stages draw theirs. *Tree trial tree-1* records the causes of layout-6's clock spread
+finish and ECO stages draw theirs, and ``layout_7_routed.png`` is layout-7's, drawn the same way.
+*Tree trial tree-1* records the causes of layout-6's clock spread
 and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of
-release 1.0.1's sign-off, written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
+layout-7's sign-off at ``460a379`` on main (release 1.0.1's are in *Release run release-1.0.1*), written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
 SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.
