@@ -13,9 +13,9 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 
 # Two steps, each in a session of its own, as in the tree stage. The balance step routes the
 # design, balances the clock tree on the global routes and writes its database. The repair step
-# reads that database, routes the whole design again and repairs on its parasitics: with the
-# tree's edits made under global-route parasitics in the same session, the resizer stopped with
-# EST-0104 (inconsistent parasitics state).
+# reads that database, routes the whole design again and repairs on its parasitics. The resizer
+# stops with EST-0104 (inconsistent parasitics state) in a session that has edited the tree under
+# global-route parasitics.
 set step $::env(GRT_STEP)
 read_db $build/[expr {$step eq "balance" ? "6_1_cts" : "6_2_balance"}].odb
 set ::clock_tree_built 1

@@ -236,5 +236,9 @@ ps of the flat top. ``make signoff`` exits with ``make signoff failed: own``, fo
 The layout picture is ``runs/layout_7_routed.png``. The back end's summary counts the global
 route stage's time from its repair step only (49.4 min; the balance step took 10.9 min more).
 
+The commits after ``460a379`` change documents and one comment of ``flow/route_global.tcl``; the
+comment changes the stage keys from global route on, so ``make`` there runs those stages again
+with the same commands.
+
 Not run on layout-7: ``signoff run --release`` (main is not a release) and the metal ECO (nothing
 needed it).
