@@ -478,11 +478,23 @@ this table.
      - passes
      - 85,190
      - 14,298 cell area in a 63,282 die (sign-off)
+   * - ``layout-8``
+     - ``3aa0280``
+     - layout-7 with the tree's slew rounds again on the whole global route (``0574531``): global
+       route with no tree pin over 60 ps (54.8 ps at SS, 67.0 ps spread); detailed route with no
+       violation (4 h 8 min); finish, ECO and sign-off not yet run
+     - +19.9 (global route)
+     - 0
+     - -1.4 at FF (global route)
+     - 0
+     - 0 (router)
+     - 85,199
+     -
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
 (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the probes), *Layout
-run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7*, *Shift-mode
+run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7*, *Layout run layout-8*, *Shift-mode
 constraints and models* and *Release run release-1.0.1*. The picture
 ``place.png`` is of layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1
 (the ECO without metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
