@@ -482,10 +482,11 @@ this table.
      - ``3aa0280``
      - layout-7 with the tree's slew rounds again on the whole global route (``0574531``): global
        route with no tree pin over 60 ps (54.8 ps at SS, 67.0 ps spread); detailed route with no
-       violation (4 h 8 min); finish, ECO and sign-off not yet run
-     - +19.9 (global route)
+       violation (4 h 8 min); ECO without metal leaves hold at -6.5 ps (bank 1); sign-off not yet
+       run
+     - +18.3 (ECO)
      - 0
-     - -1.4 at FF (global route)
+     - -6.5 at FF (ECO)
      - 0
      - 0 (router)
      - 85,199

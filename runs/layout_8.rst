@@ -77,7 +77,30 @@ time, peak 38.8 GB); its passes against layout-7's:
     4 and later      7 min    2, 0      3, 3, 0
 
 The passes' violations follow layout-7's; their times are two and a half to three times
-layout-7's, as the stages before it ran 1.6 to 2.8 times slower on this host. The finish, ECO,
-views and sign-off were still to run when this record was written, so layout-8 has no figure
-after the detailed route yet: the routed tree slew, the hold after the ECO and the sign-off items
-under the README's known issues are not measured on it.
+layout-7's, as the stages before it ran 1.6 to 2.8 times slower on this host.
+
+Finish and ECO
+--------------
+
+The finish stage (5 min 59 s) timed its extraction at setup +18.3 ps at SS and hold -9.6 ps at
+FF. The ECO without metal then read:
+
+.. code-block:: text
+
+    before               setup slow    18.3 ps  tns        0.0 ps  hold fast   -9.6 ps  tns     -9.6 ps  max slew pins 16  clock pins over 58 ps at typical 0  cells 85199
+    16 cells swapped to a lower threshold flavour; no wire changes
+    11 cells swapped to a higher threshold flavour for hold, 0 kept back by setup or slew; no wire changes
+    after                setup slow    18.3 ps  tns        0.0 ps  hold fast   -6.5 ps  tns     -6.5 ps  max slew pins 16  clock pins over 58 ps at typical 0  cells 85199
+
+Hold misses by 6.5 ps at FF on one path in bank 1, from
+``g_bank[1].u_bank.u_return_skid.entry_pair[0][106]`` to ``entry_pair[0][163]``, a register to
+register path below one of the drivers that the new rounds sized up or cloned. The resizer's hold
+repair ran before those rounds, and the threshold swaps are too small for it. The slew swaps left
+16 pins over the ECO's slew bound (layout-7 had none); they were not read further. No clock pin
+is over the ECO's 58 ps bound at TT (layout-7 had one, an ICG clone's CLK pin in bank 5).
+
+So layout-8 mends the tree slew at the global route, at the price of a hold miss that no stage
+after it repairs. The slew rounds belong before the repair's hold repair, in a session of their
+own on a whole route (the resizer can't run after tree edits in the same session). That is not
+yet built. The views, sign-off and own checks were still to run when this record was written,
+so layout-8 has no routed tree slew or sign-off figure yet.
