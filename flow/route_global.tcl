@@ -109,18 +109,6 @@ if {$::env(GRT_REPAIR)} {
     record_slack $timing [expr {$round == 1 ? "after repair" : "after repair $round"}]
   }
 }
-# Tree slew on the whole route, after the last use of the resizer in this session. The balance
-# step's slew rounds read incremental routes, and a whole route reads some tree nets longer: on
-# layout-7 its tree inputs reached 82.5 ps at SS against the balance step's 55, and 68.7 ps
-# routed against the constraints' 60 ps clock-path limit. Drivers are sized up or cloned as in
-# the balance step, and their nets routed incrementally.
-set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
-global_route -start_incremental
-lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
-global_route -end_incremental -congestion_report_file $reports/congestion_tree.rpt
-estimate_parasitics -global_routing
-puts $timing [format "clock tree slew on the whole route: %d drivers sized up and %d cloned" $upsized $cloned]
-record_slack $timing "after tree slew"
 # Clock-pin slew on the global route's parasitics at the slow corner, where the tree was built:
 # leaf nets take the signal layers, so this is the first look at their wires
 set over 0

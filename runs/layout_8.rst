@@ -102,5 +102,5 @@ is over the ECO's 58 ps bound at TT (layout-7 had one, an ICG clone's CLK pin in
 So layout-8 mends the tree slew at the global route, at the price of a hold miss that no stage
 after it repairs. The slew rounds belong before the repair's hold repair, in a session of their
 own on a whole route (the resizer can't run after tree edits in the same session). That is not
-yet built. The views, sign-off and own checks were still to run when this record was written,
+yet built, and the change of ``0574531`` is reverted on main, whose flow is layout-7's again. The views, sign-off and own checks were still to run when this record was written,
 so layout-8 has no routed tree slew or sign-off figure yet.
