@@ -482,8 +482,10 @@ this table.
      - ``3aa0280``
      - layout-7 with the tree's slew rounds again on the whole global route (``0574531``): global
        route with no tree pin over 60 ps (54.8 ps at SS, 67.0 ps spread); detailed route with no
-       violation (4 h 8 min); ECO without metal leaves hold at -6.5 ps (bank 1); sign-off not
-       recorded; the change reverted on main
+       violation (4 h 8 min); ECO without metal leaves hold at -6.5 ps (bank 1); sign-off's
+       electrical group finds no tree pin over 60 ps and 16 loads of one net over Liberty's
+       320 ps at FF; the metal ECO's router ends its first pass with 1,433 violations and is
+       stopped; the change reverted on main
      - +18.3 (ECO)
      - 0
      - -6.5 at FF (ECO)

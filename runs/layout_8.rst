@@ -102,5 +102,47 @@ is over the ECO's 58 ps bound at TT (layout-7 had one, an ICG clone's CLK pin in
 So layout-8 mends the tree slew at the global route, at the price of a hold miss that no stage
 after it repairs. The slew rounds belong before the repair's hold repair, in a session of their
 own on a whole route (the resizer can't run after tree edits in the same session). That is not
-yet built, and the change of ``0574531`` is reverted on main, whose flow is layout-7's again. The views, sign-off and own checks were still to run when this record was written,
-so layout-8 has no routed tree slew or sign-off figure yet.
+built in this run, and the change of ``0574531`` is reverted on main. Layout-8's sign-off was
+stopped before its timing groups, so ``runs/signoff.csv`` keeps layout-7's figures.
+
+Sign-off's electrical group
+---------------------------
+
+``signoff run signoff/hje.toml --only electrical -v`` on layout-8's views (after the ECO without
+metal; 17 min 43 s) failed 4 of its 13 items, on data pins alone:
+
+.. code-block:: text
+
+    FAIL  electrical   9 of 13 items passed, 1063 s
+            fail slew/func/SS: 13 pins over; worst _110717_/B2 0.3243 ns (at most 0.32), _110724_/B2 0.3242 ns (at most 0.32)
+            pass slew/func/TT: 0 pins over; worst _110717_/B2 0.3195 ns (at most 0.32)
+            fail slew/func/FF: 16 pins over; worst _110717_/B2 0.3317 ns (at most 0.32), _110724_/B2 0.3317 ns (at most 0.32)
+            fail slew/shift/SS: 13 pins over; worst _110717_/B2 0.3243 ns (at most 0.32), _110724_/B2 0.3242 ns (at most 0.32)
+            pass slew/shift/TT: 0 pins over; worst _110717_/B2 0.3195 ns (at most 0.32)
+            fail slew/shift/FF: 16 pins over; worst _110717_/B2 0.3317 ns (at most 0.32), _110724_/B2 0.3317 ns (at most 0.32)
+
+No tree pin is over the constraints' 60 ps clock-path limit in any mode or corner, where
+layout-7 has 9, 7 and 8 at SS, TT and FF. The pins over Liberty's 320 ps are loads of one net,
+``net16725``, which a ``BUFx10_ASAP7_75t_L`` (``place16726``) drives to 108 loads (all 16 pins
+of the FF report, read from the sign-off netlist). The ECO also counted 16 pins over their slew
+limit; the two lists were not matched pin by pin. The capacitance items pass.
+
+Metal ECO
+---------
+
+The ECO with metal (``ECO_METAL = 1``) then ran on layout-8's finished database. Its edit step
+(8 threads) read:
+
+.. code-block:: text
+
+    before               setup slow    18.3 ps  tns        0.0 ps  hold fast   -9.6 ps  tns     -9.6 ps  max slew pins 16  clock pins over 58 ps at typical 0  cells 85199
+    after design repair  setup slow    18.3 ps  tns        0.0 ps  hold fast   -9.6 ps  tns     -9.6 ps  max slew pins 3  clock pins over 58 ps at typical 0  cells 85200
+    after repair         setup slow    18.3 ps  tns        0.0 ps  hold fast    8.1 ps  tns      0.0 ps  max slew pins 3  clock pins over 58 ps at typical 0  cells 85222
+    48 nets left for the router, 0 hold buffers inserted by pin
+
+Its router (8 threads, jemalloc) took 46 nets to route. Its first pass visited every tile in
+1 h 26 min 39 s (peak 37.7 GB) and ended with 1,433 violations, most of them metal spacing on M1
+(461) and M2 (838); the routed database it started from had none. The run was stopped 11 minutes
+into the second pass, since the passes left could not end, with views and sign-off, within the
+session. The metal ECO has not converged on this die, as on layout-6 (*Layout run layout-6*).
+
