@@ -53,6 +53,7 @@ $(CTS_DONE): $(PLACE_DONE) | $(FAST_LIB_FILES)
 
 $(GRT_DONE): $(CTS_DONE)
 	export GRT_STEP=balance; $(call stage,route_global,6_2_route_balance)
+	export GRT_STEP=slew; $(call stage,route_global,6_2_route_slew)
 	export GRT_STEP=repair; $(call stage,route_global,6_2_route_global)
 	$(PYTHON_EXE) flow/congestion_image.py $(BUILD)/6_2_route.guide $(BUILD)/logs/6_2_route_global.log \
 	  $(BUILD)/reports/route_global_congestion.png

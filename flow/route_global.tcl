@@ -11,13 +11,14 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
   read_liberty -corner fast $lib
 }
 
-# Two steps, each in a session of its own, as in the tree stage. The balance step routes the
-# design, balances the clock tree on the global routes and writes its database. The repair step
-# reads that database, routes the whole design again and repairs on its parasitics. The resizer
-# stops with EST-0104 (inconsistent parasitics state) in a session that has edited the tree under
-# global-route parasitics.
+# Three steps, each in a session of its own, as in the tree stage. The balance step routes the
+# design, balances the clock tree on the global routes and writes its database. The slew step
+# reads that database, routes the whole design again, mends the tree's slew on that route and
+# writes its database. The repair step reads that one, routes the whole design again and repairs
+# on its parasitics. The resizer stops with EST-0104 (inconsistent parasitics state) in a session
+# that has edited the tree under global-route parasitics, so no tree edit follows the repair.
 set step $::env(GRT_STEP)
-read_db $build/[expr {$step eq "balance" ? "6_1_cts" : "6_2_balance"}].odb
+read_db $build/[dict get {balance 6_1_cts slew 6_2_balance repair 6_2_slew} $step].odb
 set ::clock_tree_built 1
 source constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -87,12 +88,34 @@ if {$step eq "balance"} {
   exit
 }
 
-# The repair step, on a whole global route of the balanced tree
+# The slew step. The balance step's slew rounds read incremental routes, and a whole route reads
+# some tree nets longer: the balance step leaves every tree input at most CTS_SLOW_SLEW_PS at SS
+# on its routes, and a whole route of the same tree read up to 82.5 ps on layout-7, over the
+# constraints' 60 ps clock-path limit. Here the rounds read a whole route: drivers of tree inputs
+# over the bound are sized up or cloned, and their nets routed incrementally.
 set timing [open $reports/route_global_timing.txt a]
+if {$step eq "slew"} {
+  set times [dict values [sink_arrivals clk_core]]
+  puts $timing [format "clk_core sinks from %.1f to %.1f ps at the slow corner on a whole global route" \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+  record_slack $timing "after tree balance"
+  set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+  global_route -start_incremental
+  lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts $timing [format "clock tree slew on the whole route: %d drivers sized up and %d cloned" $upsized $cloned]
+  record_slack $timing "after tree slew"
+  close $timing
+  write_db $build/6_2_slew.odb
+  exit
+}
+
+# The repair step, on a whole global route of the tree as the slew step left it
 set times [dict values [sink_arrivals clk_core]]
 puts $timing [format "clk_core sinks from %.1f to %.1f ps at the slow corner on a whole global route" \
   [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-record_slack $timing "after tree balance"
+record_slack $timing "after tree slew, whole"
 
 # Repair on the routed estimates. Moved and new cells are routed again incrementally.
 # The reroute and legalization after a round move the estimates, so a later round repairs what
