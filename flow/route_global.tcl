@@ -14,9 +14,10 @@ foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
 # Three steps, each in a session of its own, as in the tree stage. The balance step routes the
 # design, balances the clock tree on the global routes and writes its database. The slew step
 # reads that database, routes the whole design again, mends the tree's slew on that route and
-# writes its database. The repair step reads that one, routes the whole design again and repairs
-# on its parasitics. The resizer stops with EST-0104 (inconsistent parasitics state) in a session
-# that has edited the tree under global-route parasitics, so no tree edit follows the repair.
+# writes its database. The repair step reads that one, routes the whole design again, repairs on
+# its parasitics and then mends the tree's slew once more. The resizer stops with EST-0104
+# (inconsistent parasitics state) in a session that has edited the tree under global-route
+# parasitics, so in each session the resizer runs before any tree edit.
 set step $::env(GRT_STEP)
 read_db $build/[dict get {balance 6_1_cts slew 6_2_balance repair 6_2_slew} $step].odb
 set ::clock_tree_built 1
@@ -132,6 +133,18 @@ if {$::env(GRT_REPAIR)} {
     record_slack $timing [expr {$round == 1 ? "after repair" : "after repair $round"}]
   }
 }
+# The tree's slew on the route that the detailed router receives. The repair step's whole route
+# and its legalization read some tree nets longer than the slew step's incremental routes did:
+# on layout-9 they left 5 tree pins over the constraints' 60 ps clock-path limit at SS (worst
+# 64.3 ps), and nothing after this step edits the tree. The rounds run after the resizer's last
+# use in this session; their cost in hold is left to the ECO.
+set update {detailed_placement; global_route -end_incremental; estimate_parasitics -global_routing; global_route -start_incremental}
+global_route -start_incremental
+lassign [sharpen_clock_tree $::env(CTS_SLEW_ROUNDS) $update] upsized cloned
+global_route -end_incremental -congestion_report_file $reports/congestion_tree.rpt
+estimate_parasitics -global_routing
+puts $timing [format "clock tree slew after the repair: %d drivers sized up and %d cloned" $upsized $cloned]
+record_slack $timing "after tree slew 2"
 # Clock-pin slew on the global route's parasitics at the slow corner, where the tree was built:
 # leaf nets take the signal layers, so this is the first look at their wires
 set over 0
