@@ -506,10 +506,23 @@ this table.
      - 85,249
      -
 
+   * - ``layout-10``
+     - ``3aa0280``
+     - main's flow at ``9cbf07e``: layout-9 with the tree's slew rounds again after the repair
+       step's last round: global route with no tree pin over 60 ps (54.8 ps at SS, 54.4 ps at
+       FF), 67.7 ps spread, no overflow; detailed route not finished
+     - +19.8 (global route)
+     - 0
+     - +7.7 at FF (global route)
+     - 0
+     -
+     - 85,254
+     -
+
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
 (leaf-1)*, *Layout run layout-4* (with the probe), *Layout run layout-5* (with the probes), *Layout
-run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7*, *Layout run layout-8*, *Layout run layout-9*, *Shift-mode
+run layout-6*, *Release run release-1*, *Tree trial tree-1*, *Layout run layout-7*, *Layout run layout-8*, *Layout run layout-9*, *Layout run layout-10*, *Shift-mode
 constraints and models* and *Release run release-1.0.1*. The picture
 ``place.png`` is of layout-2's placement; ``layout_1_routed.png`` is the routed layout of layout-1
 (the ECO without metal changed no wire) and ``layout_1_congestion.png`` its global route congestion;
@@ -520,7 +533,8 @@ its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, draw
 placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's final layout
 drawn by ``flow/layout_image.tcl`` (macros, cells and the M7 routes, without the supply), as the
 finish and ECO stages draw theirs, and ``layout_7_routed.png`` is layout-7's, drawn the same way;
-``layout_9_congestion.png`` is layout-9's global route congestion.
+``layout_9_congestion.png`` and ``layout_10_congestion.png`` are layout-9's and layout-10's global
+route congestion.
 *Tree trial tree-1* records the causes of layout-6's clock spread
 and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of
 layout-7's sign-off at ``460a379`` on main (release 1.0.1's are in *Release run release-1.0.1*), written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
