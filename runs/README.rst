@@ -509,15 +509,18 @@ this table.
    * - ``layout-10``
      - ``3aa0280``
      - main's flow at ``9cbf07e``: layout-9 with the tree's slew rounds again after the repair
-       step's last round: global route with no tree pin over 60 ps (54.8 ps at SS, 54.4 ps at
-       FF), 67.7 ps spread, no overflow; detailed route not finished
-     - +19.8 (global route)
+       step's last round; ``make signoff`` from an empty build folder at ``966c63d`` (detailed
+       route 1 h 33 min, ECO without edits): SIGNOFF PASS (28 passed, lock compared), no tree
+       pin over 60 ps in any mode or corner (52.5 ps at FF), hand-off read-back and floorplan
+       rules passing; own check ``clock_tree`` fails at SS on the spread (64.5 ps) and port
+       registers (30.6 ps)
+     - +15.1
      - 0
-     - +7.7 at FF (global route)
+     - +5.1 at FF
      - 0
-     -
+     - passes
      - 85,254
-     -
+     - 14,310 cell area in a 63,282 die (sign-off)
 
 Records, beside this table: *Trial synthesis*, *Placement*, *Clock tree and global route trial*,
 *Layout run layout-1*, *RTL freeze*, *Layout run layout-2*, *Layout run layout-3*, *Clock leaf trial
@@ -532,11 +535,11 @@ its ECO; ``layout_4_congestion.png`` is layout-4's global route congestion, draw
 ``layout_5_congestion.png`` are layout-5's placement (drawn by ``flow/place_image.py`` in the
 placement stage) and global route congestion; ``layout_6_routed.png`` is layout-6's final layout
 drawn by ``flow/layout_image.tcl`` (macros, cells and the M7 routes, without the supply), as the
-finish and ECO stages draw theirs, and ``layout_7_routed.png`` is layout-7's, drawn the same way;
+finish and ECO stages draw theirs, and ``layout_7_routed.png`` and ``layout_10_routed.png`` are layout-7's and layout-10's, drawn the same way;
 ``layout_9_congestion.png`` and ``layout_10_congestion.png`` are layout-9's and layout-10's global
 route congestion.
 *Tree trial tree-1* records the causes of layout-6's clock spread
 and the first start of the release 1.1 tree scripts. ``signoff.csv`` holds the main figures of
-layout-7's sign-off at ``460a379`` on main (release 1.0.1's are in *Release run release-1.0.1*), written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
+layout-10's sign-off at ``966c63d`` on main (release 1.0.1's are in *Release run release-1.0.1*), written by ``signoff run signoff/hje.toml --record`` (as ``make signoff
 SIGNOFF_FLAGS=--record`` does); sign-off's record
 check compares later runs with it.
